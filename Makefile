@@ -104,23 +104,25 @@ $(LANE)/place/pld_lane.odb: $(LANE)/place/inputs.stamp
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) > $(LANE)/place/cell_mix.txt
 	@cat $(LANE)/place/timing_summary.txt
 
-# The lane's timing views come from an SDC without driving cells, since a
-# view would count the driver into every arc, and each corner is written in a
-# session of its own, since a second corner would mix into the first.
+# The lane's views come from the routed lane and its extracted wires. The
+# timing views are written from an SDC without driving cells, since a view
+# would count the driver into every arc, and each corner in a session of its
+# own, since a second corner would mix into the first.
 LANE_ABSTRACT := $(LANE)/abstract
+LANE_ROUTED := $(LANE)/route/pld_lane.odb
 lane-abstract: $(LANE_ABSTRACT)/pld_lane.lef $(LANE_ABSTRACT)/pld_lane_slow.lib $(LANE_ABSTRACT)/pld_lane_fast.lib \
   $(LANE_ABSTRACT)/pld_lane_typical.lib
-$(LANE_ABSTRACT)/inputs.stamp: $(LANE)/place/pld_lane.odb FORCE
-	@$(STAMP) $@ $(LANE)/place/pld_lane.odb $(LANE_SDC) $(LAYOUT_INPUTS) flow/lane/abstract.tcl \
+$(LANE_ABSTRACT)/inputs.stamp: $(LANE_ROUTED) FORCE
+	@$(STAMP) $@ $(LANE_ROUTED) $(LANE)/route/pld_lane.spef $(LANE_SDC) $(LAYOUT_INPUTS) flow/lane/abstract.tcl \
 	  $(LAYOUT_SETTINGS)
 $(LANE_ABSTRACT)/pld_lane_abstract.sdc: $(LANE_ABSTRACT)/inputs.stamp
 	grep -v set_driving_cell $(LANE_SDC) > $@
 $(LANE_ABSTRACT)/pld_lane.lef $(LANE_ABSTRACT)/pld_lane_slow.lib &: $(LANE_ABSTRACT)/pld_lane_abstract.sdc
-	$(call layout,pld_lane,abstract,$(LANE)/place/pld_lane.odb,slow,$<)
+	$(call layout,pld_lane,abstract,$(LANE_ROUTED),slow,$<)
 $(LANE_ABSTRACT)/pld_lane_fast.lib: $(LANE_ABSTRACT)/pld_lane_abstract.sdc
-	$(call layout,pld_lane,abstract,$(LANE)/place/pld_lane.odb,fast,$<)
+	$(call layout,pld_lane,abstract,$(LANE_ROUTED),fast,$<)
 $(LANE_ABSTRACT)/pld_lane_typical.lib: $(LANE_ABSTRACT)/pld_lane_abstract.sdc
-	$(call layout,pld_lane,abstract,$(LANE)/place/pld_lane.odb,typical,$<)
+	$(call layout,pld_lane,abstract,$(LANE_ROUTED),typical,$<)
 
 # Trial widths: each synthesis reads a copy of the package in its own folder
 # with the width replaced, so the committed package stays as it is.
@@ -153,6 +155,7 @@ $(TOP)/synth/pld_top.v: $(TOP)/synth/inputs.stamp
 	$(call synthesize,pld_top,$(TOP)/synth,$(TOP_SDC),pld_lane,$(RTL))
 
 -include flow/top.mk
+-include flow/checks.mk
 -include tools/equiv.mk
 -include tools/xsim.mk
 -include tools/scan_shift.mk
@@ -224,6 +227,22 @@ $(LANE)/route/inputs.stamp: $(LANE)/cts/pld_lane.odb FORCE
 	  flow/common/report_overflow.tcl $(CORNER_SETTINGS)
 $(LANE)/route/pld_lane.odb: $(LANE)/route/inputs.stamp
 	$(call layout_corners,pld_lane,route,$(LANE)/cts/pld_lane.odb,$(LANE_SDC))
+
+# GDS
+# The routed DEF is streamed with the platform's layer map, each cell from
+# the kit's layout. The SRAMs have no layout in the kit and stay empty cells.
+KIT_GDS := $(foreach flavor,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+MERGE_GDS = $(PYTHON_EXE) flow/common/merge_gds.py --lyt $(PLATFORM)/KLayout/asap7.lyt --empty 'fakeram_.*'
+
+.PHONY: lane-gds
+lane-gds: $(LANE)/final/pld_lane.gds
+$(LANE)/final/inputs.stamp: $(LANE)/route/pld_lane.odb FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(LANE)/route/pld_lane.def flow/common/merge_gds.py --set gds="$(KIT_GDS)" \
+	  --set lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)"
+$(LANE)/final/pld_lane.gds: $(LANE)/final/inputs.stamp
+	$(MERGE_GDS) --def $(LANE)/route/pld_lane.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --gds $(KIT_GDS) --out $@ | tee $(@D)/merge.log
 
 # THRESHOLD VOLTAGE MIX
 # The specification allows SLVT on at most 28% of the cells of each level.

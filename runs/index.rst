@@ -127,3 +127,12 @@ typical view only, so every slack that crosses a macro is an estimate.
      - 13 to 22 tracks
      - 1 with the overflow stop lifted
      - 212.544 x 146.880 um outline in trial
+   * - Lane route 3
+     - see commit
+     - detailed route and GDS
+     - +12.1 extracted
+     - 0
+     - +25.4 at SS, +9.6 at FF
+     - 11 tracks
+     - 0
+     - 6,651 um2 of cells, 61.8%, 212.544 x 146.880 um

@@ -235,10 +235,13 @@ def main():
                 orient_faults.append(f"{slot['name']} is {orient}, wanted {slot['orient']}")
             found.append((x, y))
         if len(found) > 1:
-            # A stack: one column, each macro on top of the one before.
+            # A stack: one column, each macro on top of the one before, at
+            # most the settings' gap above it.
             height = plan["macro_height_um"] / len(found)
-            if any(abs(f[0] - found[0][0]) > 1e-3 or abs(f[1] - found[0][1] - i * height) > 1e-3 for i, f in enumerate(found)):
-                orient_faults.append(f"{slot['name']} is no stack")
+            gap_max = check.get("stack_gap_max_um", 0.0)
+            gaps = [b[1] - a[1] - height for a, b in zip(found, found[1:])]
+            if any(abs(f[0] - found[0][0]) > 1e-3 for f in found) or any(g < -1e-3 or g > gap_max + 1e-3 for g in gaps):
+                orient_faults.append(f"{slot['name']} is no stack (gaps {', '.join(f'{g:.3f}' for g in gaps)} um)")
         if found:
             order.append((slot["name"], found[0][0]))
     if [name for name, _ in sorted(order, key=lambda item: item[1])] != [name for name, _ in order]:

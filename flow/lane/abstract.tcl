@@ -1,5 +1,17 @@
+# The lane's tree is built, so its clock is propagated, and a view carries
+# the tree's insertion delay and the load of its root buffer in place of
+# every register's clock pin.
+set ::clock_tree_built 1
 source flow/common/open_design.tcl
-estimate_parasitics -placement
+
+# WIRES
+# A routed lane has its extracted parasitics beside its database.
+set spef_file [file rootname $::env(STAGE_INPUT)].spef
+if {[file exists $spef_file]} {
+  read_spef $spef_file
+} else {
+  estimate_parasitics -placement
+}
 
 # VIEWS
 # One corner a session: the LEF and the slow view, or the fast view alone.

@@ -40,13 +40,32 @@ foreach name $srams {
 }
 puts "floorplan: [llength $placed] SRAMs placed"
 
+# STRIP ABOVE THE MACROS
+# The strip carries nets between channels, so it gets no rows and no cell
+# takes its tracks for pin access.
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] >= [ord::microns_to_dbu $plan_macro_top]} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# CHANNEL DENSITY
+# Global placement fills a channel with logic from below, whose nets then
+# overflow the channel, so each channel holds no more than its own read
+# registers and input buffers. The placement stage removes these blockages.
+foreach channel $plan_channels {
+  lassign $channel left right density
+  create_blockage -region [list [expr {$left + $plan_macro_halo}] $plan_macro_bottom \
+    [expr {$right - $plan_macro_halo}] $plan_macro_top] -max_density $density
+}
+
 # TAPS AND ROW HALOS
 # Rows stop this far from every macro, so that the pins of a pair channel keep
 # room for their vias and no cell sits on them. Row pieces narrower than a few
 # microns, beside the macro row at the west and east edges, are dropped.
 set row_min_width 3.0
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $plan_macro_halo -halo_width_y $plan_macro_halo -row_min_width $row_min_width
+  -halo_width_x $plan_macro_halo -halo_width_y [expr {2 * $plan_macro_halo}] -row_min_width $row_min_width
 
 # PINS
 # Every signal pin sits on the south edge, which faces the spine. The top
@@ -55,8 +74,24 @@ set pin_layer_v M5
 set pin_layer_h M4
 set_io_pin_constraint -direction input -region bottom:*
 set_io_pin_constraint -direction output -region bottom:*
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance 2.5 -min_distance 2 \
-  -min_distance_in_tracks
+
+# Pins keep off the M5 strap pairs, which run to the south edge, and stand
+# at half the spacing that the free tracks allow, so that the router's stubs
+# to neighbouring pins keep their end-of-line rules.
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+    incr signal_ports
+  }
+}
+set pin_spacing [expr {max(2, $plan_pin_free_tracks / $signal_ports / 2)}]
+set pin_keepouts {}
+foreach keepout $plan_pin_keepouts {
+  lappend pin_keepouts -exclude bottom:$keepout
+}
+place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance 2.5 \
+  -min_distance $pin_spacing -min_distance_in_tracks {*}$pin_keepouts
+puts "floorplan: $signal_ports signal pins every $pin_spacing tracks or more, [llength $plan_pin_keepouts] strap keep-outs"
 
 # SCAN FLOPS
 source flow/common/scan_swap.tcl

@@ -1,4 +1,6 @@
 source flow/common/open_design.tcl
+# The M5 straps come from the plan, whose pins keep off them.
+source [file join [file dirname $::env(STAGE_INPUT)] plan.tcl]
 
 # SUPPLY NETS
 # The lane's own nets are VDD and VSS. The top joins the lane's VDD pins to
@@ -14,7 +16,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+lassign $plan_strap_m5 strap_width strap_spacing strap_pitch strap_offset
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
