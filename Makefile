@@ -166,10 +166,12 @@ clean-top:
 	rm -rf $(TOP)
 
 # CHECKS
-# The placed or routed slack of each level against the pending list.
+# The placed and routed slack and the router's violations of each level
+# against the pending list.
 .PHONY: check-slack ci
 check-slack:
 	python3 scripts/check_slack.py pld_lane pld_top
+	python3 scripts/check_slack.py pld_lane pld_top --stage route
 
 # The integration run: function checks of both levels beside the flow, its early
 # sign-off, the floorplan and slack checks and the equivalence proofs.

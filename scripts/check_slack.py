@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fails on negative placed or routed slack of a level that signoff/pending does not list."""
+"""Fails on negative placed or routed slack, or router violations, of a level that signoff/pending does not list."""
 
 import argparse
 import fnmatch
@@ -19,12 +19,32 @@ def read_pending(path):
 
 
 def read_summary(path):
+    # A stage of one corner writes "key value" after a "corner NAME" line; a
+    # stage of several corners writes "CORNER key value".
     figures = {}
+    corner = "slow"
     for line in path.read_text().splitlines():
         words = line.split()
-        if len(words) == 2:
-            figures[words[0]] = words[1]
+        if len(words) == 2 and words[0] == "corner":
+            corner = words[1]
+        elif len(words) == 2:
+            figures[(corner, words[0])] = words[1]
+            figures[(None, words[0])] = words[1]
+        elif len(words) == 3:
+            figures[(words[0], words[1])] = words[2]
     return figures
+
+
+def judge(item, value, bad, pending, pending_path):
+    listed = [row for row in pending if fnmatch.fnmatchcase(item, row)]
+    if not bad:
+        print(f"PASS  {item} {value}")
+        return 0
+    if listed:
+        print(f"OPEN  {item} {value}, listed as {listed[0]}")
+        return 0
+    print(f"FAIL  {item} {value}, not in {pending_path}")
+    return 1
 
 
 def main():
@@ -44,23 +64,29 @@ def main():
             failures += 1
             continue
         figures = read_summary(summary)
-        corner = figures.get("corner", "slow")
-        for kind, key in (("setup", "setup_wns_ps"), ("hold", "hold_wns_ps")):
-            if key not in figures:
-                print(f"FAIL  {level}: {key} missing from {summary}")
+        corners = sorted({corner for corner, key in figures if corner and key == "setup_wns_ps"})
+        if not corners:
+            print(f"FAIL  {level}: no slack in {summary}")
+            failures += 1
+            continue
+        for corner in corners:
+            for kind in ("setup", "hold"):
+                key = f"{kind}_wns_ps"
+                if (corner, key) not in figures:
+                    print(f"FAIL  {level}: {corner} {key} missing from {summary}")
+                    failures += 1
+                    continue
+                slack = float(figures[(corner, key)])
+                # The project's own items carry no colon, apart from sign-off's keys.
+                item = f"{level}.{args.stage}.{kind}.func.{corner}"
+                failures += judge(item, f"{slack:.1f} ps", slack < 0.0, pending, args.pending)
+        if args.stage == "route":
+            if (None, "router_drc") not in figures:
+                print(f"FAIL  {level}: router_drc missing from {summary}")
                 failures += 1
-                continue
-            slack = float(figures[key])
-            # The project's own items carry no colon, apart from sign-off's keys.
-            item = f"{level}.{args.stage}.{kind}.func.{corner}"
-            listed = [row for row in pending if fnmatch.fnmatchcase(item, row)]
-            if slack >= 0.0:
-                print(f"PASS  {item} {slack:.1f} ps")
-            elif listed:
-                print(f"OPEN  {item} {slack:.1f} ps, listed as {listed[0]}")
             else:
-                print(f"FAIL  {item} {slack:.1f} ps, not in {args.pending}")
-                failures += 1
+                count = int(figures[(None, "router_drc")])
+                failures += judge(f"{level}.route.router_drc", f"{count} violations", count > 0, pending, args.pending)
     return 1 if failures else 0
 
 
