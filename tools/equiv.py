@@ -3,17 +3,39 @@
 
 import argparse
 import os
+import re
 import shutil
 import subprocess
 import sys
 from pathlib import Path
 
 LEVELS = {
-    "pld_lane": {"clocks": ["clk"], "constants": {"scan_en": 0}, "control_rule": None},
+    "pld_lane": {"clocks": ["clk"], "constants": {"scan_en": 0}, "control_rule": None, "scan_outputs": ["scan_out"]},
     # Two clocks: eqcheck then checks no glitches or crossings, which the crossing
     # check of sign-off covers.
-    "pld_top": {"clocks": ["clk", "pm_clk"], "constants": {"scan_en": 0, "scan_mode": 0}, "control_rule": "off"},
+    "pld_top": {"clocks": ["clk", "pm_clk"], "constants": {"scan_en": 0, "scan_mode": 0}, "control_rule": "off",
+                "scan_outputs": ["scan_out"]},
 }
+
+
+def drop_output(path, port):
+    # The RTL ties the scan outputs low and the stitched netlist drives them
+    # from the chains, so both copies lose them as ports and keep them as
+    # wires. A scan output is then compared nowhere, and the run says so.
+    text = path.read_text()
+    header = re.search(r"module\s+\w+\s*\((.*?)\);", text, re.S)
+    ports = [name.strip() for name in header.group(1).split(",")]
+    if port not in ports:
+        sys.exit(f"equiv: {path.name} has no port {port}")
+    kept = ", ".join(name for name in ports if name != port)
+    text = text[:header.start(1)] + kept + text[header.end(1):]
+    declaration = re.compile(r"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?" + re.escape(port) + r"\s*;)", re.M)
+    wire = re.compile(r"^\s*wire\s+(?:\[[^\]]*\]\s*)?" + re.escape(port) + r"\s*;", re.M)
+    if wire.search(text):
+        text = declaration.sub("", text, count=1)
+    else:
+        text = declaration.sub(r"\1wire\2", text, count=1)
+    path.write_text(text)
 
 
 def main():
@@ -41,6 +63,10 @@ def main():
     shutil.copy(f"{reference}.boxes", inputs / "ref.v.boxes")
     shutil.copy(args.netlist, inputs / "net.v")
     shutil.copytree(synth / "stages", inputs / "stages")
+    for port in settings["scan_outputs"]:
+        drop_output(inputs / "ref.v", port)
+        drop_output(inputs / "net.v", port)
+        print(f"{args.level}: {port} not compared, as the RTL ties it low and the chains drive it")
 
     libs = ", ".join(f"'{lib}'" for lib in args.libs.split())
     constants = ", ".join(f"{name}: {value}" for name, value in settings["constants"].items())
