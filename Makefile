@@ -253,3 +253,35 @@ check-vt: $(LANE)/place/pld_lane.odb $(BUILD)/pld_top/place/pld_top.odb
 	python3 flow/common/cell_mix.py --netlist $(BUILD)/pld_top/place/pld_top.v --top pld_top \
 	  --lef $(CELL_LEFS) $(BUILD)/pld_lane/abstract/pld_lane.lef > $(BUILD)/pld_top/place/cell_mix.txt
 	python3 scripts/check_vt.py $(LANE)/place/cell_mix.txt $(BUILD)/pld_top/place/cell_mix.txt
+
+# HAND-OFF VIEWS
+# Each level's GDS, netlist, extracted wires, constraints and power intent,
+# and the lane's abstract and timing views.
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: lane-gds lane-abstract top-gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/pld_lane $(HANDOFF)/pld_top
+	cp $(LANE)/final/pld_lane.gds $(LANE)/route/pld_lane.v $(LANE)/route/pld_lane.spef \
+	  $(LANE_ABSTRACT)/pld_lane.lef $(LANE_ABSTRACT)/pld_lane_slow.lib $(LANE_ABSTRACT)/pld_lane_typical.lib \
+	  $(LANE_ABSTRACT)/pld_lane_fast.lib constraints/pld_lane_func.sdc constraints/pld_lane_shift.sdc \
+	  upf/pld_lane.upf $(HANDOFF)/pld_lane/
+	cp $(TOP)/final/pld_top.gds $(TOP)/route/pld_top.v $(TOP)/route/pld_top.spef \
+	  constraints/pld_top_func.sdc constraints/pld_top_lanes_off.sdc constraints/pld_top_shift.sdc \
+	  constraints/pld_top_modes.tcl upf/pld_top.upf $(HANDOFF)/pld_top/
+	@ls -l $(HANDOFF)/pld_lane $(HANDOFF)/pld_top
+
+# SIGN-OFF
+# Both levels from this checkout to GDS, the sign-off command on each, lane
+# first, and the project's own checks of what the command does not measure.
+# Every step runs, and the target fails if any one failed.
+.PHONY: signoff
+signoff: handoff
+	status=0; \
+	signoff run signoff/pld_lane.toml || status=1; \
+	signoff run signoff/pld_top.toml || status=1; \
+	for target in check-floorplan check-slack check-vt equiv xsim scan-shift check-clocks flat-timing \
+	  check-ir check-idle-power; do \
+	  $(MAKE) $$target EQUIV_STAGE=route XSIM_STAGE=route SCAN_SHIFT_STAGE=route || status=1; \
+	done; \
+	exit $$status

@@ -28,9 +28,18 @@ def main():
 
     # DEF AND LEF
     # Macros come in as empty cells of their LEF's size, to be filled from
-    # the layouts below.
+    # the layouts below. The DEF is read in the cell layouts' database unit,
+    # because a layout read later into the same cells keeps its numbers.
+    library_units = set()
+    for path in args.gds:
+        library = db.Layout()
+        library.read(path)
+        library_units.add(round(library.dbu, 9))
+    if len(library_units) != 1:
+        sys.exit(f"merge_gds: the layouts have different database units {sorted(library_units)}")
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
+    config.dbu = library_units.pop()
     config.lef_files = args.lef
     config.macro_resolution_mode = 2
     layer_map = db.LayerMap()

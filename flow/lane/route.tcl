@@ -86,7 +86,10 @@ if {[llength $unrouted] > 0} {
 }
 
 # FILL
+# Cells added after the grid (the scan stitch's input buffers, repair and
+# fill) get their supply pins here.
 filler_placement FILLER*
+global_connect
 check_placement -verbose
 set antenna_count [check_antennas -report_file $stage_dir/antenna.txt]
 
