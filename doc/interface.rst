@@ -443,6 +443,8 @@ Ports of ``pld_top``
 
 Every port has a register next to it. ``scan_mode`` = 1 enables every
 clock gate, holds the clamps open and is only used with the shift mode.
+With ``scan_mode`` = 0, ``scan_out[7:0]`` is 0, because the lane chains end
+on data registers that have no reset.
 Scan chains 0 to 7 run on ``clk`` and chain 8 on ``pm_clk``.
 
 Ports of ``pld_lane``

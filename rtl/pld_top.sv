@@ -928,13 +928,15 @@ module pld_top (
   );
 
   // SCAN PORT REGISTERS
+  // Each lane chain ends on a data flop without reset, so the scan_out port
+  // register takes the chains only in test mode and holds 0 in func.
   always_ff @(posedge clk) begin
     if (rst) begin
       scan_in_q <= '0;
       scan_out_q <= '0;
     end else begin
       scan_in_q <= scan_in[7:0];
-      scan_out_q <= column3_chain_out[15:8];
+      scan_out_q <= column3_chain_out[15:8] & {8{scan_mode}};
     end
   end
 
