@@ -71,7 +71,8 @@
       "+test=races",
       "+test=power",
       "+test=resets",
-      "+test=reset_min +seed=3"
+      "+test=reset_min +seed=3",
+      "+test=idle"
     ]
   },
   "spec": "doc/interface.rst",

@@ -204,6 +204,20 @@ class EndCases(unittest.TestCase):
         self.assertEqual(m.run_query(image, m.OP_DECODE, 499)[1].postings, [TOP])
         self.assertEqual(mismatches(image, every_query(image)), [])
 
+    def test_below_a_base_whose_first_bucket_passes_the_top(self):
+        base = TOP - 1023
+        docs = [base + 1 + 5 * i for i in range(200)] + [TOP]
+        image = m.encode(docs, base=base, width=20)
+        self.assertEqual(image.last_bucket, 0)
+        below = [0, 1, 0x3FF, 0x400, 1 << 31, base - (1 << 20) - 1, base - (1 << 20), base - 1]
+        for target in below:
+            command, result = m.run_query(image, m.OP_SKIP, target)
+            self.assertEqual((command.kind, command.start), (m.CMD_SKIP, True))
+            self.assertEqual((result.postings, result.status), (docs, m.ENDED))
+        # The difference wrapped to 32 bits would name a bucket past the last one.
+        self.assertGreater(((base - 1 - base) % (1 << 32)) >> 20, image.last_bucket)
+        self.assertEqual(mismatches(image, every_query(image, below)), [])
+
 
 class FullHalves(unittest.TestCase):
     def test_both_regions_full(self):

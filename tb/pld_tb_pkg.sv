@@ -33,6 +33,8 @@ package pld_tb_pkg;
   localparam int REQUEST_SEEN = 8;        // clk cycles from the pm_clk edge that samples pm_req
   localparam int SKIP_BOUND = 18;
   localparam int RATE_LIMIT = 7200;
+  localparam int IDLE_WINDOW = 2400;
+  localparam int IDLE_SETTLE = 100;      // cycles for the lane clock hold-off before the idle window
 
   // RANDOM NUMBERS
 
@@ -806,6 +808,7 @@ package pld_tb_pkg;
 
     query_item query_queue[$];
     bit query_presented = 0;
+    bit inputs_held = 0;                // idle query word, for a quiet port
     int query_gap_percent = 0;
     int queued_for_lane[8];
 
@@ -852,8 +855,10 @@ package pld_tb_pkg;
           query_presented = 1;
         end else begin
           bus.qry_valid = 1'b0;
-          bus.qry_data[63:32] = rng32();
-          bus.qry_data[31:0] = rng32();
+          if (!inputs_held) begin
+            bus.qry_data[63:32] = rng32();
+            bus.qry_data[31:0] = rng32();
+          end
         end
       end
       // A query taken before the core reset acts is lost with it, so it is offered again.
@@ -1465,7 +1470,9 @@ package pld_tb_pkg;
       cycles(400);
       window_open = 1;
       start = cyc;
+      power_window(1, "workload");
       cycles(window);
+      power_window(0, "workload");
       window_open = 0;
       workload_active = 0;
       cycles(2);
@@ -1887,6 +1894,28 @@ package pld_tb_pkg;
       targets = '{32'hFFFF_FFFE, 32'hFFFF_FFFF - 997, 32'hFFFF_FFFF - 996};
       check_list(list, 7, targets);
 
+      // targets below a base whose bucket 0 ends past 2^32
+      // Every such target lies in bucket 0 and gets the whole list. Its
+      // difference to the base borrows, and the wrapped difference would name
+      // a bucket past the last one.
+      documents.delete();
+      for (int k = 0; k < 200; k++)
+        documents.push_back(32'hFFFF_FC01 + 5 * k);
+      documents.push_back(32'hFFFF_FFFF);
+      list = fixed_list(20, 32'hFFFF_FC00, documents);
+      if (list.last_bucket != 0 || list.skip_bucket(32'hFFFF_FBFF) != 0)
+        bench_error("the list below 2^32 does not keep every posting in bucket 0");
+      void'(send_list(list, 6, 1));
+      settle();
+      targets = '{32'hFFFF_FBFF, 32'hFFFF_FC00 - (1 << 20), 32'hFFFF_FC00 - (1 << 20) - 1, 32'hFFEF_FC01,
+                  32'h8000_0000, 32'h7FFF_FFFF, 32'h0000_0400, 32'h0000_03FF, 1, 32'hFFFF_FC00,
+                  32'hFFFF_FC02, 32'hFFFF_FFFE};
+      foreach (targets[k]) begin
+        query(OP_SKIP, 6, list.tag, targets[k]);
+        settle();
+      end
+      check_list(list, 6, no_targets);
+
       // SKIP past the end: L = 8, last posting 100,000, target 200,000
       documents.delete();
       for (int k = 0; k < 400; k++)
@@ -1946,9 +1975,51 @@ package pld_tb_pkg;
       settle();
       check_list(list, 5, no_targets);
 
-      // a skip past cleared bytes, and sampled pointers on byte edges
+      // a skip past cleared bytes, sampled pointers on byte edges, and streams
+      // across runs of empty high words
       byte_gap_skips();
       edge_samples();
+      empty_word_runs();
+    endtask
+
+    // Runs of 1 to 40 high words without a set bit lie between groups of
+    // postings. A stream crosses each run with no posting to send for as many
+    // cycles as the run is long, and must not end there.
+    task empty_word_runs();
+      int unsigned documents[$];
+      int runs[6] = '{1, 2, 3, 5, 9, 40};
+      int unsigned width = 2;
+      int unsigned base = rng32() >> 8;
+      longint unsigned bucket = 0;
+      int first[$];
+      posting_list list;
+      foreach (runs[r]) begin
+        first.push_back(documents.size());
+        for (int k = 0; k < 60; k++) begin
+          documents.push_back(base + (bucket << width) + rng_below(1 << width));
+          bucket++;
+        end
+        bucket += 256 * runs[r] + 256;
+      end
+      for (int k = 0; k < 60; k++) begin
+        documents.push_back(base + (bucket << width) + rng_below(1 << width));
+        bucket++;
+      end
+      list = fixed_list(width, base, documents);
+      if (!list.fits())
+        bench_error("the list with empty high words does not fit one half");
+      for (int lane = 0; lane < 8; lane++)
+        void'(send_list(list, lane, lane % 2));
+      settle();
+      for (int lane = 0; lane < 8; lane++)
+        query(OP_DECODE, lane, list.tag, 0);
+      settle();
+      foreach (first[k]) begin
+        for (int lane = 0; lane < 8; lane++)
+          query(lane % 2 == 0 ? OP_SKIP : OP_DECODE, lane, list.tag,
+                lane % 2 == 0 ? list.doc[first[k] + 30] : first[k] + 30);
+        settle();
+      end
     endtask
 
     // RUN: RACES
@@ -2255,6 +2326,81 @@ package pld_tb_pkg;
       $display("power: %0d pm_ack rises, %0d falls", ack_rises, ack_falls);
     endtask
 
+    // RUN: IDLE
+
+    // Opens and closes the window whose activity gives power, and prints its
+    // times. A build with DUMP_WINDOW dumps the window alone: the dump opens with
+    // the window, and since not every simulator can pause a dump, the run ends
+    // with it.
+`ifdef DUMP_WINDOW
+    string dump_file = "window.vcd";
+`endif
+
+    function void power_window(bit open, string name);
+      if (open) begin
+        $display("FIGURE %s_from_ns %0.3f", name, $realtime);
+`ifdef DUMP_WINDOW
+        void'($value$plusargs("dump_file=%s", dump_file));
+        $dumpfile(dump_file);
+        $dumpvars;
+`endif
+      end else begin
+        $display("FIGURE %s_to_ns %0.3f", name, $realtime);
+`ifdef DUMP_WINDOW
+        $dumpflush;
+        finish_run();
+`endif
+      end
+    endfunction
+
+    // Resident lists in both halves of every lane, then a window with the lanes
+    // powered, both clocks running and neither a query nor a fill beat.
+    task run_idle();
+      longint start;
+      posting_list resident[8][2];
+      start_engine();
+      for (int lane = 0; lane < 8; lane++)
+        for (int half = 0; half < 2; half++) begin
+          resident[lane][half] = new_list(600 + rng_below(600), 3 + rng_below(8), rng32() >> 2, 24);
+          void'(send_list(resident[lane][half], lane, half));
+        end
+      settle();
+      for (int lane = 0; lane < 8; lane++)
+        query(OP_DECODE, lane, resident[lane][lane % 2].tag, rng_below(20));
+      settle();
+      cycles(IDLE_SETTLE);
+
+      // idle window
+      inputs_held = 1;
+      start = cyc;
+      power_window(1, "idle");
+      repeat (IDLE_WINDOW) begin
+        @(tick_done);
+        if (!quiet() || bus.qry_valid || bus.fill_tvalid || bus.pm_req)
+          bench_error("stimulus during the idle window");
+        if (bus.res_valid !== '0)
+          fail($sformatf("idle: res_valid %b with no query", bus.res_valid));
+        if (bus.qry_ready !== 1'b1 || bus.fill_tready !== 1'b1)
+          fail($sformatf("idle: qry_ready %b fill_tready %b", bus.qry_ready, bus.fill_tready));
+        if (bus.pm_ack !== 1'b0)
+          fail($sformatf("idle: pm_ack %b with no request", bus.pm_ack));
+      end
+      power_window(0, "idle");
+      inputs_held = 0;
+      $display("idle: %0d cycles from %0d with no query and no fill beat", IDLE_WINDOW, start);
+      $display("FIGURE idle_cycles %0d", IDLE_WINDOW);
+
+      // every list still resident
+      for (int half = 0; half < 2; half++) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          posting_list list = resident[lane][half];
+          query(OP_SKIP, lane, list.tag, random_target(list, OP_SKIP));
+          query(OP_DECODE, lane, list.tag, list.count - 1 - rng_below(8));
+        end
+        settle();
+      end
+    endtask
+
     // RUN: RESETS
 
     task traffic_check(int count = 200);
@@ -2501,6 +2647,7 @@ package pld_tb_pkg;
         "limits": run_limits();
         "races": run_races();
         "power": run_power();
+        "idle": run_idle();
         "resets": run_resets();
         "reset_min": run_reset_min();
         default: begin
