@@ -26,6 +26,8 @@ BENCHES = {
     "reset": ("reset_x_tb", "tests/reset_x_tb.sv"),
     "isolation": ("isolation_tb", "tests/isolation_tb.sv"),
 }
+TESTBENCH = ["tb/pld_tb_bus.sv", "tb/pld_tb_pkg.sv", "tb/pld_tb.sv"]
+PROBE = ("pld_probe_tb", "tests/pld_probe_tb.sv")
 
 # Output pin of each state-holding cell of the kit, by name prefix.
 STATE_PINS = [
@@ -41,9 +43,12 @@ STATE_PINS = [
 ]
 
 
+def design(name):
+    return json.loads((ROOT / "designs" / f"{name}.json").read_text())
+
+
 def design_files(name):
-    design = json.loads((ROOT / "designs" / f"{name}.json").read_text())
-    return [ROOT / path for path in design["files"]]
+    return [ROOT / path for path in design(name)["files"]]
 
 
 # CELL MODELS
@@ -92,7 +97,7 @@ def write_state_list(netlist, out):
 
 
 # ONE RUN
-def run(check, level, netlist, out, plusargs):
+def run(check, level, netlist, lane_netlist, out, plusargs):
     top, bench = BENCHES[check]
     out.mkdir(parents=True, exist_ok=True)
     files = []
@@ -103,13 +108,21 @@ def run(check, level, netlist, out, plusargs):
     else:
         if not netlist.is_file():
             return False, f"netlist {netlist} is missing"
+        if lane_netlist and not lane_netlist.is_file():
+            return False, f"lane netlist {lane_netlist} is missing"
         text = netlist.read_text()
-        flavours = write_flavour_models(text, out / "cells_flavours.v")
         states = write_state_list(text, out / "top_state.svh")
-        print(f"{check} {level}: {netlist}, {flavours} LVT or SLVT cell types, {states} state cells")
+        if lane_netlist:
+            text += lane_netlist.read_text()
+        flavours = write_flavour_models(text, out / "cells_flavours.v")
+        lanes = f"lanes {lane_netlist}" if lane_netlist else "lanes as RTL"
+        print(f"{check} {level}: {netlist}, {lanes}, {flavours} LVT or SLVT cell types, {states} state cells")
         if states == 0:
             return False, f"no state cells found in {netlist}"
-        files += design_files("pld_lane")
+        if lane_netlist:
+            files += [ROOT / "rtl/pld_pkg.sv", lane_netlist.resolve()]
+        else:
+            files += design_files("pld_lane")
         files.append(netlist.resolve())
         files += [KIT_MODELS / file for file in CELL_FILES]
         files.append(out / "cells_flavours.v")
@@ -143,20 +156,99 @@ def run(check, level, netlist, out, plusargs):
     return passed, f"{seconds:.0f} s, exit {code}, log {out / 'sim.log'}"
 
 
+# TESTBENCH WITH PROBES
+# The top's testbench, wrapped by the probe bench, in every run that the design
+# file lists. Four states by default; two states in Verilator as sign-off runs it.
+def bench_runs():
+    stated = design("pld_top")
+    period = stated["clocks"][0]["period_ns"]
+    runs = []
+    for entry in stated["bench"]["plusargs"]:
+        words = entry.split() + [f"+period_ns={period:g}"]
+        runs.append((",".join(word.lstrip("+") for word in entry.split()), words))
+    return runs
+
+
+def bench_verdict(log, code):
+    lines = log.read_text(errors="replace").splitlines()
+    failures = [line for line in lines if line.startswith("BENCH FAIL") or "%Error" in line or "Assertion failed" in line]
+    passed = code == 0 and not failures and any(line.strip() == "BENCH PASS" for line in lines)
+    return passed, failures[:3] if failures else lines[-3:]
+
+
+# With dump, the testbench alone is built with DUMP_WINDOW and each run writes
+# the activity of its power window to RUN.vcd, ending with the window.
+def run_bench(out, verilator, only, dump=False):
+    top, probe = ("pld_tb", None) if dump else PROBE
+    out.mkdir(parents=True, exist_ok=True)
+    files = design_files("pld_top") + [KIT_MODELS / "asap7sc7p5t_SEQ_RVT_TT_220101.v"]
+    files += [ROOT / path for path in MACRO_MODELS + TESTBENCH] + ([ROOT / probe] if probe else [])
+    file_list = out / "files.f"
+    file_list.write_text("".join(f"{path}\n" for path in files))
+    runs = [run for run in bench_runs() if not only or run[0] in only]
+    if not runs:
+        print(f"FAIL xsim-bench: no run named {', '.join(only)}")
+        return 1
+
+    if verilator:
+        build = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
+                 "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
+                 "--x-initial", "unique", "--x-assign", "unique", "-j", THREADS, "--Mdir", str(out / "obj"),
+                 "--top-module", top, "-o", "bench", "-f", str(file_list)]
+        build += ["-DDUMP_WINDOW", "--trace", "--trace-underscore"] if dump else []
+        (out / "command.txt").write_text(" ".join(build) + "\n")
+        with open(out / "build.log", "w") as log:
+            code = subprocess.call(build, stdout=log, stderr=subprocess.STDOUT, cwd=ROOT)
+        if code != 0:
+            print(f"FAIL xsim-bench: the build failed, log {out / 'build.log'}")
+            return 1
+
+    failed = 0
+    for name, words in runs:
+        log_file = out / f"{name}.log"
+        if dump:
+            words = words + [f"+dump_file={out / name}.vcd"]
+        if verilator:
+            command = [str(out / "obj" / "bench")] + words
+        else:
+            command = [SIM, "sim", "-f", str(file_list), "--top", top, "--timescale", "1ns/1ps",
+                       "--threads", THREADS, "--build-threads", THREADS, "--cache", str(out / "cache")] + words
+            command += ["+define+DUMP_WINDOW"] if dump else []
+        start = time.time()
+        with open(log_file, "w") as log:
+            code = subprocess.call(command, stdout=log, stderr=subprocess.STDOUT, cwd=ROOT)
+        passed, shown = bench_verdict(log_file, code)
+        print(f"{'PASS' if passed else 'FAIL'} xsim-bench {name}: {time.time() - start:.0f} s, exit {code}, log {log_file}")
+        if not passed:
+            for line in shown:
+                print(f"  {line}")
+        failed += not passed
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("check", choices=sorted(BENCHES))
+    parser.add_argument("check", choices=sorted(BENCHES) + ["bench"])
     parser.add_argument("--level", choices=["rtl", "netlist"], action="append")
     parser.add_argument("--netlist", type=Path, default=ROOT / "build/pld_top/place/pld_top.v")
+    parser.add_argument("--lane-netlist", type=Path, help="lanes as this netlist in place of their RTL")
     parser.add_argument("--out", type=Path, default=ROOT / "build/xsim")
     parser.add_argument("--name", default="", help="suffix of the run folder")
     parser.add_argument("--plusarg", action="append", default=[])
+    parser.add_argument("--verilator", action="store_true", help="bench: two states, in Verilator")
+    parser.add_argument("--run", action="append", default=[], help="bench: only this run, by name")
+    parser.add_argument("--dump", action="store_true", help="bench: write the power window of each run")
     args = parser.parse_args()
+
+    if args.check == "bench":
+        engine = "verilator" if args.verilator else "four_state"
+        kind = "window" if args.dump else "bench"
+        return run_bench(args.out / f"{kind}_{engine}{args.name}", args.verilator, args.run, args.dump)
 
     failed = 0
     for level in args.level or ["netlist"]:
         folder = args.out / f"{args.check}_{level}{args.name}"
-        passed, detail = run(args.check, level, args.netlist, folder, args.plusarg)
+        passed, detail = run(args.check, level, args.netlist, args.lane_netlist, folder, args.plusarg)
         print(f"{'PASS' if passed else 'FAIL'} xsim-{args.check} {level}: {detail}")
         failed += not passed
     return 1 if failed else 0
