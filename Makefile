@@ -247,12 +247,16 @@ $(LANE)/final/pld_lane.gds: $(LANE)/final/inputs.stamp
 	  --gds $(KIT_GDS) --out $@ | tee $(@D)/merge.log
 
 # THRESHOLD VOLTAGE MIX
-# The specification allows SLVT on at most 28% of the cells of each level.
+# The specification allows SLVT on at most 28% of the cells of each level,
+# counted on the routed netlists, fill and taps left out.
+VT_STAGE ?= route
 .PHONY: check-vt
-check-vt: $(LANE)/place/pld_lane.odb $(BUILD)/pld_top/place/pld_top.odb
-	python3 flow/common/cell_mix.py --netlist $(BUILD)/pld_top/place/pld_top.v --top pld_top \
-	  --lef $(CELL_LEFS) $(BUILD)/pld_lane/abstract/pld_lane.lef > $(BUILD)/pld_top/place/cell_mix.txt
-	python3 scripts/check_vt.py $(LANE)/place/cell_mix.txt $(BUILD)/pld_top/place/cell_mix.txt
+check-vt: $(LANE)/$(VT_STAGE)/pld_lane.odb $(BUILD)/pld_top/$(VT_STAGE)/pld_top.odb
+	python3 flow/common/cell_mix.py --netlist $(LANE)/$(VT_STAGE)/pld_lane.v --top pld_lane \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) > $(LANE)/$(VT_STAGE)/cell_mix.txt
+	python3 flow/common/cell_mix.py --netlist $(BUILD)/pld_top/$(VT_STAGE)/pld_top.v --top pld_top \
+	  --lef $(CELL_LEFS) $(LANE_ABSTRACT)/pld_lane.lef > $(BUILD)/pld_top/$(VT_STAGE)/cell_mix.txt
+	python3 scripts/check_vt.py $(LANE)/$(VT_STAGE)/cell_mix.txt $(BUILD)/pld_top/$(VT_STAGE)/cell_mix.txt
 
 # HAND-OFF VIEWS
 # Each level's GDS, netlist, extracted wires, constraints and power intent,
