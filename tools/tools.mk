@@ -12,6 +12,9 @@ PNR_RUN = $(PNR) -threads $(TOOL_THREADS) -no_splash -exit
 
 # SIMULATION
 SIM := poppy
+# $(1) file list, $(2) top, $(3) VCD file, $(4) plusargs
+simulate_vcd = $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps --threads $(TOOL_THREADS) \
+  --build-threads $(TOOL_THREADS) -vcd $(3) +vcd_arrays $(4)
 
 # EQUIVALENCE
 EQUIV := eqcheck
