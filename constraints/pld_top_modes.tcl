@@ -39,6 +39,21 @@ if {$top_mode eq "lanes_off"} {
   }
 }
 
+# LANE SCAN PATHS
+# Outside shift every lane's scan_en is held at 0, so no lane register
+# samples its scan_in, and each lane's scan_out reaches only the next lane's
+# scan_in or, from lane 7, the scan_out port registers. These paths are
+# therefore false in func and lanes_off: the checks at the lanes' scan_in
+# pins and the paths through their scan_out pins. The link from lane 3 to
+# lane 4 alone runs 640 um without a register. Shift times them at its own
+# period. The probe testbench asserts that every lane's scan_en is 0 in
+# every cycle while scan_mode is low.
+if {$top_mode ne "shift"} {
+  set lanes [get_cells u_lane*]
+  set_false_path -to [get_pins -of_objects $lanes -filter "name =~ scan_in*"]
+  set_false_path -through [get_pins -of_objects $lanes -filter "name =~ scan_out*"]
+}
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

@@ -99,31 +99,18 @@ endef
 TOP_CORNER_INPUTS = $(TOP_CONSTRAINTS) $(CORNER_INPUTS) $(TOP_PLAN_DIR)/plan.tcl
 TOP_CORNER_SETTINGS = $(TOP_LAYOUT_SETTINGS) --set corners="$(LAYOUT_CORNERS)"
 
-.PHONY: top-stitch top-lane-view top-cts top-groute top-route
+.PHONY: top-stitch top-cts top-groute top-route
 top-stitch: $(TOP)/stitch/pld_top.odb
-$(TOP)/stitch/inputs.stamp: $(TOP)/place/pld_top.odb FORCE
+$(TOP)/stitch/inputs.stamp: $(TOP)/place/pld_top.odb $(TOP_LANE_LIB_fast) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(TOP)/place/pld_top.odb $(TOP_CORNER_INPUTS) flow/top/stitch.tcl $(TOP_CORNER_SETTINGS)
+	@$(STAMP) $@ $(TOP)/place/pld_top.odb $(TOP_LANE_LIB_fast) $(TOP_CORNER_INPUTS) flow/top/stitch.tcl $(TOP_CORNER_SETTINGS)
 $(TOP)/stitch/pld_top.odb: $(TOP)/stitch/inputs.stamp
 	$(call top_corners,stitch,$(TOP)/place/pld_top.odb,$(TOP_LANE_LIB_slow),$(TOP_LANE_LIB_fast))
 
-# The placed lane's abstract gives its clock pin the load of every register
-# (3.5 pF) and no insertion delay, so a gate would drive it through nanoseconds.
-# From the clock tree stage on, the top reads views of the lane with its tree.
-TOP_LANE_VIEW := $(TOP)/lane_view
-top-lane-view: $(TOP_LANE_VIEW)/pld_lane_slow.lib $(TOP_LANE_VIEW)/pld_lane_fast.lib
-$(TOP_LANE_VIEW)/inputs.stamp: $(LANE)/cts/pld_lane.odb FORCE
-	@mkdir -p $(@D)
-	@$(STAMP) $@ $(LANE)/cts/pld_lane.odb $(LANE_SDC) $(LAYOUT_INPUTS) flow/lane/abstract.tcl \
-	  flow/top/lane_view.tcl $(LAYOUT_SETTINGS)
-$(TOP_LANE_VIEW)/pld_lane_abstract.sdc: $(TOP_LANE_VIEW)/inputs.stamp
-	grep -v set_driving_cell $(LANE_SDC) > $@
-$(TOP_LANE_VIEW)/pld_lane_%.lib: $(TOP_LANE_VIEW)/pld_lane_abstract.sdc
-	@echo "layout: pld_lane view with its clock tree at the $* corner"
-	@STAGE_DIR=$(TOP_LANE_VIEW) STAGE_INPUT=$(LANE)/cts/pld_lane.odb CORNER=$* SDC=$< DESIGN=pld_lane \
-	$(PNR_RUN) -log $(TOP_LANE_VIEW)/lane_view_$*.log flow/top/lane_view.tcl > /dev/null \
-	  || { tail -n 30 $(TOP_LANE_VIEW)/lane_view_$*.log; exit 1; }
-TOP_TREE_VIEWS := $(TOP_LANE_VIEW)/pld_lane_slow.lib $(TOP_LANE_VIEW)/pld_lane_fast.lib
+# The lane's abstract comes from the routed lane, with its clock tree, so its
+# clock pin carries the tree's root and insertion delay, and every stage
+# from the clock tree on times the lane with it.
+TOP_TREE_VIEWS := $(TOP_LANE_LIB_slow) $(TOP_LANE_LIB_fast)
 
 top-cts: $(TOP)/cts/pld_top.odb
 $(TOP)/cts/inputs.stamp: $(TOP)/stitch/pld_top.odb $(TOP_TREE_VIEWS) FORCE
@@ -131,7 +118,7 @@ $(TOP)/cts/inputs.stamp: $(TOP)/stitch/pld_top.odb $(TOP_TREE_VIEWS) FORCE
 	@$(STAMP) $@ $(TOP)/stitch/pld_top.odb $(TOP_TREE_VIEWS) $(TOP_CORNER_INPUTS) flow/top/cts.tcl \
 	  flow/top/port_clock.tcl $(TOP_CORNER_SETTINGS)
 $(TOP)/cts/pld_top.odb: $(TOP)/cts/inputs.stamp
-	$(call top_corners,cts,$(TOP)/stitch/pld_top.odb,$(TOP_LANE_VIEW)/pld_lane_slow.lib,$(TOP_LANE_VIEW)/pld_lane_fast.lib)
+	$(call top_corners,cts,$(TOP)/stitch/pld_top.odb,$(TOP_LANE_LIB_slow),$(TOP_LANE_LIB_fast))
 
 top-groute: $(TOP)/groute/pld_top.odb
 $(TOP)/groute/inputs.stamp: $(TOP)/cts/pld_top.odb $(TOP_TREE_VIEWS) FORCE
@@ -139,4 +126,27 @@ $(TOP)/groute/inputs.stamp: $(TOP)/cts/pld_top.odb $(TOP_TREE_VIEWS) FORCE
 	@$(STAMP) $@ $(TOP)/cts/pld_top.odb $(TOP_TREE_VIEWS) $(TOP_CORNER_INPUTS) flow/top/groute.tcl \
 	  flow/top/port_clock.tcl flow/common/report_overflow.tcl $(TOP_CORNER_SETTINGS)
 $(TOP)/groute/pld_top.odb: $(TOP)/groute/inputs.stamp
-	$(call top_corners,groute,$(TOP)/cts/pld_top.odb,$(TOP_LANE_VIEW)/pld_lane_slow.lib,$(TOP_LANE_VIEW)/pld_lane_fast.lib)
+	$(call top_corners,groute,$(TOP)/cts/pld_top.odb,$(TOP_LANE_LIB_slow),$(TOP_LANE_LIB_fast))
+
+top-route: $(TOP)/route/pld_top.odb
+$(TOP)/route/inputs.stamp: $(TOP)/groute/pld_top.odb $(TOP_TREE_VIEWS) FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(TOP)/groute/pld_top.odb $(TOP_TREE_VIEWS) $(TOP_CORNER_INPUTS) flow/top/route.tcl \
+	  flow/top/port_clock.tcl flow/common/report_overflow.tcl $(TOP_CORNER_SETTINGS)
+$(TOP)/route/pld_top.odb: $(TOP)/route/inputs.stamp
+	$(call top_corners,route,$(TOP)/groute/pld_top.odb,$(TOP_LANE_LIB_slow),$(TOP_LANE_LIB_fast))
+
+# GDS
+# The routed DEF is streamed with the kit's cells and the lane's own GDS in
+# place of its abstract. The SRAMs inside the lane stay empty cells. The
+# reader takes a relative LEF path from the DEF's folder, so the lane's LEF
+# is named by its full path, or the mirrored lanes lose their height.
+.PHONY: top-gds
+top-gds: $(TOP)/final/pld_top.gds
+$(TOP)/final/inputs.stamp: $(TOP)/route/pld_top.odb $(LANE)/final/pld_lane.gds FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(TOP)/route/pld_top.def $(LANE)/final/pld_lane.gds $(TOP_LANE_LEF) flow/common/merge_gds.py \
+	  --set gds="$(KIT_GDS)" --set lefs="$(TECH_LEF) $(CELL_LEFS)"
+$(TOP)/final/pld_top.gds: $(TOP)/final/inputs.stamp
+	$(MERGE_GDS) --def $(TOP)/route/pld_top.def --lef $(TECH_LEF) $(CELL_LEFS) $(abspath $(TOP_LANE_LEF)) \
+	  --gds $(KIT_GDS) $(LANE)/final/pld_lane.gds --out $@ | tee $(@D)/merge.log

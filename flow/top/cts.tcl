@@ -4,22 +4,6 @@ source flow/top/port_clock.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# LANE SCAN PATHS
-# The lanes' views check setup at scan_in, which the chains reach from the
-# previous lane through the clamps and rail gates, 640 um from lane 3 to
-# lane 4 without a register, and lane 7's scan_out reaches the scan_out port
-# registers 710 um away. In func the case analysis holds every lane's
-# scan_en at 0, so no lane register samples scan_in, and scan_out feeds
-# nothing but the scan_out ports, so both are left out here. Left in, the
-# repair takes these ends as its worst and sizes the rest of the design down
-# around them. Shift times them at its own period.
-proc exclude_lane_scan_paths {} {
-  set lanes [get_cells u_lane*]
-  set_false_path -to [get_pins -of_objects $lanes -filter "name =~ scan_in*"]
-  set_false_path -through [get_pins -of_objects $lanes -filter "name =~ scan_out*"]
-}
-exclude_lane_scan_paths
-
 # ROUTING LAYERS
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_max_fanout $place_max_fanout [current_design]
@@ -74,8 +58,15 @@ set manager_net [get_nets -of_objects [get_pins -of_objects $manager_cell -filte
 # A gate alone drives its lane's clock pin over up to 80 um and gave edges of
 # up to 313 ps at SS against the pin's 320 ps limit. A buffer by each pin
 # keeps the edge sharp, and the tree counts its delay with the gate's.
+# The gates themselves stand with their relay, up to 110 um from the pin,
+# and the single-strength gate from synthesis gave a 375 ps edge into that
+# buffer at SS. Each is taken to four times that strength, since every
+# picosecond between gate and pin is tapped early off the tree and comes off
+# the enable's margin at the gate.
+set gate_cell ICGx4_ASAP7_75t_R
 set lane_buffers {}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  replace_cell $cell $gate_cell
   set gated [get_nets -of_objects [get_pins -of_objects $cell -filter "name == GCLK"]]
   foreach iterm [[$block findNet [get_full_name $gated]] getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -105,7 +96,6 @@ clock_tree_synthesis -clk_nets $clock_nets -buf_list {BUFx8_ASAP7_75t_L BUFx12_A
 # The port budgets follow the tree's mean arrival once it is built.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-exclude_lane_scan_paths
 estimate_parasitics -placement
 report_port_clocks $stage_dir/port_clock_tree.txt 30.0
 foreach corner $corners {

@@ -98,6 +98,36 @@ proc bridge {net_name layer_name max_gap} {
   return $count
 }
 
+# CHANNELS
+# The spine grid covers the core, so it also draws VDD on M8 in the channels
+# between the lanes, where the VDD_DEC bridges below must run. Those VDD
+# pieces feed no cell and go, with their vias.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m8 [[$block getTech] findLayer M8]
+lassign [lmap v $spine_area {expr {round($v * $dbu)}}] - spine_y0 - spine_y1
+set removed 0
+for {set k 0} {$k < [llength $column_spans] - 1} {incr k} {
+  set channel_x0 [expr {round([lindex $column_spans $k 1] * $dbu)}]
+  set channel_x1 [expr {round([lindex $column_spans [expr {$k + 1}] 0] * $dbu)}]
+  foreach swire [[$block findNet VDD] getSWires] {
+    set doomed {}
+    foreach box [$swire getWires] {
+      set on_m8 [expr {[$box isVia] ? ([$box getBlockVia] ne "NULL" && ([[$box getBlockVia] getTopLayer] eq $m8
+        || [[$box getBlockVia] getBottomLayer] eq $m8)) : [$box getTechLayer] eq $m8}]
+      if {$on_m8 && [$box xMin] >= $channel_x0 && [$box xMax] <= $channel_x1
+          && ([$box yMax] <= $spine_y0 || [$box yMin] >= $spine_y1)} {
+        lappend doomed $box
+      }
+    }
+    foreach box $doomed {
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+}
+puts "VDD shapes on M8 removed from the channels: $removed"
+
 puts "VSS bridges on M9: [bridge VSS M9 20.0]"
 foreach net {VDD_DEC VSS} {
   puts "$net bridges on M8: [bridge $net M8 13.0]"

@@ -4,17 +4,10 @@ source flow/common/open_corners.tcl
 source $::env(TOP_PLAN)
 source flow/top/port_clock.tcl
 
-# LANE SCAN PATHS
-# As in the clock tree stage: in func no lane samples scan_in, and the
-# lanes' scan_out pins feed only the scan_out ports.
-set lanes [get_cells u_lane*]
-set_false_path -to [get_pins -of_objects $lanes -filter "name =~ scan_in*"]
-set_false_path -through [get_pins -of_objects $lanes -filter "name =~ scan_out*"]
-
 # ROUTING LAYERS
 # Signals and clocks stay within M2 to M7, with pin access on M1, since M8
 # and M9 carry the top grid. The lanes are blocks whose abstracts close M1
-# to M5, so over a lane the top routes on M6 and M7 only. The capacity cut
+# to M6, so over a lane the top routes on M7 only. The capacity cut
 # is the platform's.
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -22,8 +15,14 @@ set_max_fanout $place_max_fanout [current_design]
 
 # GLOBAL ROUTE
 # The route is taken even with overflow, so that its congestion can be read.
-global_route -allow_congestion -verbose -congestion_report_file $stage_dir/congestion.rpt \
+# The router writes its congestion report only where something overflows,
+# so an old report goes first and a missing one counts as none.
+file delete -force $stage_dir/congestion.rpt
+global_route -allow_congestion -congestion_iterations 100 -verbose -congestion_report_file $stage_dir/congestion.rpt \
   -guide_file $stage_dir/route.guide
+if {![file exists $stage_dir/congestion.rpt]} {
+  close [open $stage_dir/congestion.rpt w]
+}
 source flow/common/report_overflow.tcl
 estimate_parasitics -global_routing
 set summary [open $stage_dir/global_timing.txt w]
@@ -44,9 +43,11 @@ close $summary
 report_port_clocks $stage_dir/port_clock_global.txt 30.0
 
 # REPAIR ON GLOBAL ROUTES
-# Only with no overflow, since repair on a congested route chases wires
-# that detailed routing would not keep.
-if {$overflow_total == 0} {
+# Only with at most a few tracks of overflow, which detailed routing takes
+# up, since repair on a congested route chases wires that detailed routing
+# would not keep.
+set overflow_limit 100
+if {$overflow_total <= $overflow_limit} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 0

@@ -29,16 +29,31 @@ def ports(netlist, top):
     return found
 
 
-def slots(low, high, layers, spacing):
-    """Pin centres on every spacing-th track of each layer, merged by height."""
+def under_strap(y, width, straps, clearance):
+    """Whether a pin of this width at y comes nearer than clearance to a
+    supply strap pair (offset, pitch, span) of its layer."""
+    if not straps:
+        return False
+    offset, pitch, span = straps
+    start = offset + pitch * ((y - offset) // pitch)
+    for low in (start - pitch, start, start + pitch):
+        if y + width / 2 + clearance > low and y - width / 2 - clearance < low + span:
+            return True
+    return False
+
+
+def slots(low, high, layers, spacing, straps, clearance):
+    """Pin centres on every spacing-th track of each layer, merged by height,
+    without the tracks beside the grid's straps on that layer."""
     places = []
     for layer in layers:
-        offset, pitch, _ = TRACKS[layer]
+        offset, pitch, width = TRACKS[layer]
         first = int((low - offset) / pitch) + 1
         index = first
         while offset + index * pitch <= high:
-            if (index - first) % spacing == 0:
-                places.append((round(offset + index * pitch, 3), layer))
+            y = offset + index * pitch
+            if (index - first) % spacing == 0 and not under_strap(y, width, straps.get(layer), clearance):
+                places.append((round(y, 3), layer))
             index += 1
     return sorted(places)
 
@@ -75,7 +90,8 @@ def main():
     die_w = plan["die"][2]
     low = plan["spine"][1] + settings["margin_um"]
     high = plan["spine"][3] - settings["margin_um"]
-    places = slots(low, high, settings["layers"], settings["track_spacing"])
+    places = slots(low, high, settings["layers"], settings["track_spacing"], settings.get("straps", {}),
+                   settings["strap_clearance_um"])
 
     west = group(found, settings["west"])
     east = group(found, settings["east"])

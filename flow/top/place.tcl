@@ -14,54 +14,44 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 set_max_fanout $place_max_fanout [current_design]
 
 # GATED CLOCKS
-# The lane's abstract carries its clock pin unbuffered (up to 3.5 pF with no
-# insertion delay), from which the repair plans a gated branch of over a
-# nanosecond and counts each lane clock gate's enable as missing by about
-# 850 ps, where the timer gives it over 450 ps of slack. A zero latency at
-# the gates' clock pins holds them to the ideal clock of every other
-# register until the tree is built.
+# Until the tree is built, the lane clock gates' clock pins keep the ideal
+# clock of every other register, so that the repair plans no gated branch
+# into the lanes' clock pins and times each gate's enable as a plain register.
 set gate_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == CLK"]
 if {[llength $gate_clocks] == 0} {
   error "no clock gate in the netlist"
 }
 set_clock_latency 0 $gate_clocks
 
+# PORT BUFFERS
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
 # SPINE REGIONS
 # Each unit's registers are held to its stretch of the spine: the west units
 # by the west ports, each relay station at its lanes' pins and the collector
 # by the east ports. Synthesis keeps the unit's name on its registers only,
-# so they are found by name, and the logic between them is placed freely.
-# A region admits no other cells, so regions must not overlap.
-set region_spans {}
-proc guide {name instances x0 x1} {
-  global block dbu row_area region_spans
+# so they are found by name. A region admits no other cells, so each one
+# also takes the logic that feeds its own registers alone (below), and
+# regions must not overlap.
+set region_plans {}
+proc guide {name instances x0 x1 {grow both}} {
+  global region_plans taken
   if {[llength $instances] == 0} {
     error "region $name: no instance"
   }
-  foreach {other left right} $region_spans {
-    if {$x0 < $right && $left < $x1} {
-      error [format "region %s (x %.2f to %.2f um) overlaps region %s (x %.2f to %.2f um)" \
-        $name $x0 $x1 $other $left $right]
-    }
-  }
-  lappend region_spans $name $x0 $x1
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round([lindex $row_area 1] * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round([lindex $row_area 3] * $dbu)}]
-  set group [odb::dbGroup_create $region $name]
   foreach inst $instances {
-    $group addInst $inst
+    set taken($inst) $name
   }
-  puts [format "region %-8s x %7.2f to %7.2f um, %6d registers" $name $x0 $x1 [llength $instances]]
+  lappend region_plans [list $name $x0 $x1 $grow $instances]
 }
 
 # Instances whose names start with one of the prefixes and that no region
 # holds yet. The database escapes the brackets of bus bits.
 proc named {prefixes} {
-  global block
+  global block taken
   set found {}
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL"} {
+    if {[info exists taken($inst)]} {
       continue
     }
     set name [string map {\\ {}} [$inst getName]]
@@ -75,7 +65,7 @@ proc named {prefixes} {
   return $found
 }
 
-lassign $row_area row_x0 - row_x1
+lassign $row_area row_x0 row_y0 row_x1 row_y1
 set west_end [expr {$row_x0 + $place_west_um}]
 set east_start [expr {$row_x1 - $place_east_um}]
 set west_centre [expr {($row_x0 + $west_end) / 2.0}]
@@ -113,7 +103,7 @@ set farthest_relay [lindex $relay_centres end]
 set feed [named $place_feed]
 foreach cell [all_registers -clock [get_clocks clk] -cells] {
   set inst [sta::sta_to_db_inst $cell]
-  if {[$inst getGroup] eq "NULL" && [string first $place_sequencer. [$inst getName]] == 0} {
+  if {![info exists taken($inst)] && [string first $place_sequencer. [$inst getName]] == 0} {
     lappend feed $inst
   }
 }
@@ -161,15 +151,194 @@ for {set column 0} {$column < $row_columns} {incr column} {
     [expr {$centre + $place_relay_um / 2}]
 }
 
-# West units and east port registers
-guide west [named $place_west] $row_x0 $west_end
-guide east [named $place_east] $east_start $row_x1
+# West port registers
+# The registers next to the west ports stand in a strip of their own along
+# the edge. Spread through the west region, some stood 100 um from their
+# port, and after the tree the input paths had no room left between setup
+# at SS and hold at FF.
+proc port_registers {net direction depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      lappend found $inst
+    } elseif {![$master isBlock] && $depth > 0} {
+      foreach other [$inst getITerms] {
+        if {($direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+          lappend found {*}[port_registers [$other getNet] $direction [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+set west_port_registers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL" || [string match res_* $name]
+      || $name in {clk pm_clk rst_n pm_rst_n scan_en scan_mode}} continue
+  set direction [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]
+  foreach inst [port_registers [$bterm getNet] $direction 4] {
+    if {![info exists taken($inst)] && $inst ni $west_port_registers} {
+      lappend west_port_registers $inst
+    }
+  }
+}
+set port_end [expr {$row_x0 + $place_port_um}]
+guide ports $west_port_registers $row_x0 $port_end east
 
-# PORT BUFFERS
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+# West units and east port registers
+guide west [named $place_west] $port_end $west_end east
+guide east [named $place_east] $east_start $row_x1 west
+
+# LOGIC OF EACH REGION
+# Each region's registers are walked back through combinational cells to
+# the registers, ports and lanes that feed them. A cell on the cone of one
+# region alone joins that region. With registers alone in the regions, the
+# west units' logic could stand only in the free rows beyond relay 0, and
+# some 12,900 nets crossed each cut beside the west region.
+array set owner {}
+foreach plan $region_plans {
+  set name [lindex $plan 0]
+  set nets {}
+  foreach inst [lindex $plan 4] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lreplace $nets end end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[info exists taken($inst)] || [$master isSequential] || [$master isBlock]} continue
+      if {![info exists owner($inst)]} {
+        set owner($inst) $name
+      } elseif {$owner($inst) ne $name && $owner($inst) ne "shared"} {
+        set owner($inst) shared
+      } else {
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+}
+
+# The cells between a register and an output port, the port buffer among
+# them, go with the register's region, or they would be pushed out of it
+# and their wires would cross its edge twice.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+  set cone {}
+  set sources {}
+  set nets [list [$bterm getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lreplace $nets end end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[info exists taken($inst)]} {
+        dict set sources $taken($inst) 1
+        continue
+      }
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || $inst in $cone} continue
+      lappend cone $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  if {[dict size $sources] != 1} continue
+  foreach inst $cone {
+    if {![info exists owner($inst)]} {
+      set owner($inst) [dict keys $sources]
+    }
+  }
+}
+
+set logic {}
+foreach {inst name} [array get owner] {
+  dict lappend logic $name $inst
+}
+
+# A region is widened, away from the edge it keeps, until its cells fill
+# no more than the region density.
+set region_spans {}
+set row_height [expr {$row_y1 - $row_y0}]
+foreach plan $region_plans {
+  lassign $plan name x0 x1 grow registers
+  set cells $registers
+  if {[dict exists $logic $name]} {
+    lappend cells {*}[dict get $logic $name]
+  }
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set extra [expr {$area / $place_region_density / $row_height - ($x1 - $x0)}]
+  if {$extra > 0} {
+    switch $grow {
+      east { set x1 [expr {$x1 + $extra}] }
+      west { set x0 [expr {$x0 - $extra}] }
+      default {
+        set x0 [expr {$x0 - $extra / 2}]
+        set x1 [expr {$x1 + $extra / 2}]
+      }
+    }
+  }
+  foreach {other left right} $region_spans {
+    if {$x0 < $right && $left < $x1} {
+      error [format "region %s (x %.2f to %.2f um) overlaps region %s (x %.2f to %.2f um)" \
+        $name $x0 $x1 $other $left $right]
+    }
+  }
+  lappend region_spans $name $x0 $x1
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($row_y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($row_y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  puts [format "region %-8s x %7.2f to %7.2f um, %6d registers, %6d logic cells, %7.1f um2, %4.1f%% full" \
+    $name $x0 $x1 [llength $registers] [expr {[llength $cells] - [llength $registers]}] $area \
+    [expr {100.0 * $area / (($x1 - $x0) * $row_height)}]]
+}
+set shared 0
+foreach {inst name} [array get owner] {
+  if {$name eq "shared"} {
+    incr shared
+  }
+}
+puts "logic on the cones of several regions, placed freely: $shared cells"
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+
+# The regions have placed their cells and go before repair and
+# legalization. A cell that the repair inserts keeps no region, and the
+# legalizer would push it out of any region it stands in, away from the
+# cells it serves.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # REPAIR AND LEGALIZATION
 # Long spine wires are buffered every 80 um, since the result and fill buses
@@ -187,8 +356,8 @@ foreach margin $place_repair_margins {
 }
 
 # The timing repair sizes some drivers down and can leave lane input pins
-# that lie under the west region over their slew limit, since no buffer may
-# stand there. A design repair without the length limit mends those alone.
+# over their slew limit. A design repair without the length limit mends
+# those alone.
 repair_design
 detailed_placement
 estimate_parasitics -placement

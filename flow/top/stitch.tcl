@@ -127,9 +127,11 @@ proc data_net {flop target} {
     if {![string match AND* $master]} {
       error "scan stitch: [$flop getName]/D comes from $master, not from a buffer or an AND"
     }
+    # Lane 7's scan_out crosses the spine to its port register through a
+    # dozen or more repeaters, so the search goes deep.
     set found {}
     foreach input [$driver getITerms] {
-      if {[$input isInputSignal] && [reaches [$input getNet] $target 12]} {
+      if {[$input isInputSignal] && [reaches [$input getNet] $target 64]} {
         lappend found [$input getNet]
       }
     }
