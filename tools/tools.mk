@@ -9,6 +9,9 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 # PLACE AND ROUTE
 PNR := laypnr
 PNR_RUN = $(PNR) -threads $(TOOL_THREADS) -no_splash -exit
+# The lane's abstract: real shapes within 1 um of its edges, busy layers
+# closed elsewhere.
+export LANE_LEF_OPTIONS := -bloat_factor 0 -edge_detail 1.0
 
 # SIMULATION
 SIM := poppy
