@@ -114,11 +114,13 @@ lane-abstract: $(LANE_ABSTRACT)/pld_lane.lef $(LANE_ABSTRACT)/pld_lane_slow.lib 
   $(LANE_ABSTRACT)/pld_lane_typical.lib
 $(LANE_ABSTRACT)/inputs.stamp: $(LANE_ROUTED) FORCE
 	@$(STAMP) $@ $(LANE_ROUTED) $(LANE)/route/pld_lane.spef $(LANE_SDC) $(LAYOUT_INPUTS) flow/lane/abstract.tcl \
-	  $(LAYOUT_SETTINGS)
+	  flow/lane/open_pins.py $(LAYOUT_SETTINGS) --set lef_options="$(LANE_LEF_OPTIONS)"
 $(LANE_ABSTRACT)/pld_lane_abstract.sdc: $(LANE_ABSTRACT)/inputs.stamp
 	grep -v set_driving_cell $(LANE_SDC) > $@
-$(LANE_ABSTRACT)/pld_lane.lef $(LANE_ABSTRACT)/pld_lane_slow.lib &: $(LANE_ABSTRACT)/pld_lane_abstract.sdc
+$(LANE_ABSTRACT)/pld_lane.lef $(LANE_ABSTRACT)/pld_lane_slow.lib &: $(LANE_ABSTRACT)/pld_lane_abstract.sdc \
+  flow/lane/open_pins.py
 	$(call layout,pld_lane,abstract,$(LANE_ROUTED),slow,$<)
+	python3 flow/lane/open_pins.py $(LANE_ABSTRACT)/pld_lane_shapes.lef $(LANE_ABSTRACT)/pld_lane.lef
 $(LANE_ABSTRACT)/pld_lane_fast.lib: $(LANE_ABSTRACT)/pld_lane_abstract.sdc
 	$(call layout,pld_lane,abstract,$(LANE_ROUTED),fast,$<)
 $(LANE_ABSTRACT)/pld_lane_typical.lib: $(LANE_ABSTRACT)/pld_lane_abstract.sdc

@@ -2,6 +2,7 @@
 """Streams a routed DEF to GDS with the cells' own layouts."""
 
 import argparse
+import os
 import re
 import sys
 import xml.etree.ElementTree as ElementTree
@@ -40,7 +41,8 @@ def main():
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
     config.dbu = library_units.pop()
-    config.lef_files = args.lef
+    # The reader takes a relative LEF path from the DEF's folder.
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
     config.macro_resolution_mode = 2
     layer_map = db.LayerMap()
     for index, entry in enumerate(lefdef_layer_map(args.lyt)):
@@ -61,7 +63,7 @@ def main():
     gds_options = db.LoadLayoutOptions()
     gds_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
     for path in args.gds:
-        layout.read(path, gds_options)
+        layout.read(os.path.abspath(path), gds_options)
 
     # Every used cell must now have shapes or instances, except those named
     # empty (macros that the kit ships without a layout).

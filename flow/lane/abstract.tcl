@@ -14,9 +14,11 @@ if {[file exists $spef_file]} {
 }
 
 # VIEWS
-# One corner a session: the LEF and the slow view, or the fast view alone.
+# One corner a session: the LEF and the slow view, or another view alone.
+# The LEF keeps the real shapes near the edges, where the top's wires reach
+# the pins, and closes the busy layers elsewhere.
 if {$::env(CORNER) eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $stage_dir/$::env(DESIGN).lef
+  write_abstract_lef {*}$::env(LANE_LEF_OPTIONS) $stage_dir/$::env(DESIGN)_shapes.lef
 }
 write_timing_model -library_name $::env(DESIGN)_$::env(CORNER) \
   $stage_dir/$::env(DESIGN)_$::env(CORNER).lib

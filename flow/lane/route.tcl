@@ -17,8 +17,14 @@ set_global_routing_layer_adjustment M5 0.10
 # mouths, with free tracks on every such edge, and detailed routing takes
 # them (run record "Lane route 3"). The stage stops on more than that.
 set overflow_limit 30
+# The router writes its congestion report only where something overflows,
+# so an empty one stands for none.
+file delete -force $stage_dir/congestion.rpt
 global_route -allow_congestion -congestion_iterations 100 -verbose -congestion_report_file $stage_dir/congestion.rpt \
   -guide_file $stage_dir/route.guide
+if {![file exists $stage_dir/congestion.rpt]} {
+  close [open $stage_dir/congestion.rpt w]
+}
 source flow/common/report_overflow.tcl
 estimate_parasitics -global_routing
 foreach corner $corners {
