@@ -1,9 +1,10 @@
-include = "signoff/pld_top.limits.toml"
+include = ["signoff/pld_top.limits.toml", "signoff/pld_top_power.toml"]
 design = "designs/pld_top.json"
 
 [files]
 synth = "build/pld_top/synth/pld_top.v"
-def = "build/pld_top/place/pld_top.def"
+def = "build/pld_top/route/pld_top.def"
+gds = "build/pld_top/final/pld_top.gds"
 
 # MODES
 [[mode]]
@@ -38,6 +39,7 @@ output_ns = [0.0, 0.285]
 [[macro]]
 name = "pld_lane"
 lef = "build/pld_lane/abstract/pld_lane.lef"
+gds = "build/pld_lane/final/pld_lane.gds"
 lib = { slow = "build/pld_lane/abstract/pld_lane_slow.lib", typical = "build/pld_lane/abstract/pld_lane_typical.lib", fast = "build/pld_lane/abstract/pld_lane_fast.lib" }
 
 [[macro]]
