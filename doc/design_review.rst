@@ -5,7 +5,9 @@ The plan was checked for faults that can be shown with a concrete case,
 in normal operation, at the limits, in mode changes and against the budgets.
 Every fault below is fixed in the plan. DR-1 to DR-15 and E1 to E5 are
 serious because they corrupt data, deadlock the engine, switch off running
-lanes or miss a target. The others are minor.
+lanes or miss a target. The others are minor. F1 to F5 come from the same
+check of the lane's new outline (212.544 x 146.880 um), which the routing
+runs called for (run records "Lane route 2" and "Lane route 3").
 
 Bench runs are named by the plusargs of the top-level testbench. A cell
 marked planned names a run or script that does not exist yet, or a check
@@ -255,3 +257,48 @@ that runs only once the layout is routed.
      - serious
      - The data header cancels the pending update of its half.
      - ``test=races``
+   * - F1
+     - The lanes now stand every 218.304 um, 18.304 um off the 50 um bump
+       pitch. A pad clears a channel only with its centre outside a band
+       of 21.76 um (the 16 um pad and the 5.76 um channel), and the three
+       channels' bands cover the whole pitch, so no full bump grid fits and
+       the top's floorplan stops.
+     - serious
+     - The bump grid keeps the best offset and leaves out the bumps of the
+       one column whose pads would cross a channel, over the lanes only.
+       Each lane keeps at least six VDD_DEC bumps.
+     - top floorplan (bump table in its log), sign-off grid and ir at the
+       top
+   * - F2
+     - The top's placed utilization check expected 81% (lanes 78% of the
+       die). The lanes are now 73.0% of the larger die, so the check fails
+       on a correct placement.
+     - minor
+     - The expected utilization follows the new die in the top's settings.
+     - ``make check-floorplan``
+   * - F3
+     - The grid-only IR estimate was made on the old die. On the new one
+       the inner lanes lie 47.1 um from their nearest bump column (44.9 um
+       before), and one column is left out.
+     - minor
+     - The estimate is run again on the new floorplan before the top is
+       routed.
+     - ``make top-ir-estimate``, sign-off ir at both levels
+   * - F4
+     - The plan's size table, the bump table and the spine height still
+       gave the old outline.
+     - minor
+     - Sizes re-derived from the floorplan scripts' output in the plan.
+     - the plan, "Floorplan"
+   * - F5
+     - On the routed lane, 16 supply pins of the scan stitch's input
+       buffers were on no net (the buffers come after the grid's global
+       connection), and the GDS was written in the DEF's database unit
+       while the kit's cells are in a quarter of it, so every cell stood
+       at a quarter of its place.
+     - serious
+     - The route stage connects every supply pin after fill. The GDS
+       stream reads the DEF in the cell layouts' database unit and stops
+       on layouts of different units.
+     - lane sign-off grid and lvs
+

@@ -13,20 +13,19 @@ from pathlib import Path
 # check of its group is not run and counts as failed, because its inputs are missing.
 FUNCTION = [
     ("model", "python3 -m unittest discover -s model"),
-    ("lane-function", "signoff run signoff/pld_lane.toml --only {function}"),
-    ("top-function", "signoff run signoff/pld_top.toml --only {function}"),
+    ("lane-function", "signoff run signoff/pld_lane.toml --only {function} --out build/signoff/function_lane"),
+    ("top-function", "signoff run signoff/pld_top.toml --only {function} --out build/signoff/function_top"),
 ]
 FLOW = [
-    ("flow", "make lane-place lane-abstract top-place"),
-    ("lane-early", "signoff run signoff/pld_lane.toml --early build/pld_lane/place/pld_lane.def"),
-    ("top-early", "signoff run signoff/pld_top.toml --early build/pld_top/place/pld_top.def"),
-    ("floorplan", "make check-floorplan"),
+    ("flow", "make lane-route lane-gds lane-abstract top-route top-gds"),
+    ("lane-early", "signoff run signoff/pld_lane.toml --early build/pld_lane/place/pld_lane.def --out build/signoff/early_lane"),
+    ("top-early", "signoff run signoff/pld_top.toml --early build/pld_top/place/pld_top.def --out build/signoff/early_top"),
+    ("floorplan", "make check-floorplan check-power-sources"),
     ("slack", "make check-slack"),
     ("vt-mix", "make check-vt"),
-    ("equiv", "make equiv"),
-    ("four-state", "make -k xsim"),
-    ("cts", "make lane-cts top-cts"),
-    ("scan-shift", "make scan-shift"),
+    ("equiv", "make equiv EQUIV_STAGE=route"),
+    ("four-state", "make -k xsim XSIM_STAGE=route"),
+    ("scan-shift", "make scan-shift SCAN_SHIFT_STAGE=route"),
 ]
 
 
