@@ -173,7 +173,7 @@ clean-top:
 .PHONY: check-slack ci
 check-slack:
 	python3 scripts/check_slack.py pld_lane pld_top
-	python3 scripts/check_slack.py pld_lane pld_top --stage route
+	python3 scripts/check_slack.py pld_lane pld_top --stage final
 
 # The integration run: function checks of both levels beside the flow, its early
 # sign-off, the floorplan and slack checks and the equivalence proofs.
@@ -181,12 +181,22 @@ ci:
 	python3 scripts/run_checks.py
 
 # PICTURES
-# The viewer hides cells smaller than a pixel, so the placed top is drawn at
-# full size and then scaled down for the README.
+# The final layouts, drawn by the open tool's viewer without a display at
+# full size and then scaled down for the README and the plan.
 .PHONY: doc-pictures
-doc-pictures: $(BUILD)/pld_top/place/pld_top_placed.png $(LANE)/place/pld_lane_placed.png
-	$(PYTHON_EXE) flow/common/shrink_picture.py $(BUILD)/pld_top/place/pld_top_placed.png doc/pld_top_placed.png 1400
-	$(PYTHON_EXE) flow/common/shrink_picture.py $(LANE)/place/pld_lane_placed.png doc/pld_lane_placed.png 800
+doc-pictures: $(TOP)/final/pld_top_routed.png $(LANE)/final/pld_lane_routed.png
+	$(PYTHON_EXE) flow/common/shrink_picture.py $(TOP)/final/pld_top_routed.png doc/pld_top_routed.png 1400
+	$(PYTHON_EXE) flow/common/shrink_picture.py $(LANE)/final/pld_lane_routed.png doc/pld_lane_routed.png 800
+
+define routed_picture
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(1)" PICTURE_DEF=$(2) PICTURE_PNG=$@ PICTURE_WIDTH=$(3) \
+	  openroad -gui -no_init -no_splash -threads $(TOOL_THREADS) -exit flow/common/routed_picture.tcl \
+	  > $(@D)/picture.log 2>&1 || { tail -n 20 $(@D)/picture.log; exit 1; }
+endef
+$(LANE)/final/pld_lane_routed.png: $(LANE)/final/pld_lane.odb flow/common/routed_picture.tcl
+	$(call routed_picture,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(LANE)/final/pld_lane.def,3000)
+$(TOP)/final/pld_top_routed.png: $(TOP)/final/pld_top.odb flow/common/routed_picture.tcl
+	$(call routed_picture,$(TECH_LEF) $(CELL_LEFS) $(LANE_ABSTRACT)/pld_lane.lef,$(TOP)/final/pld_top.def,4000)
 
 $(LANE)/place/pld_lane_placed.png: $(LANE)/place/pld_lane.odb flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
@@ -238,22 +248,36 @@ $(LANE)/route/pld_lane.odb: $(LANE)/route/inputs.stamp
 KIT_GDS := $(foreach flavor,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 MERGE_GDS = $(PYTHON_EXE) flow/common/merge_gds.py --lyt $(PLATFORM)/KLayout/asap7.lyt --empty 'fakeram_.*'
 
-.PHONY: lane-gds
-lane-gds: $(LANE)/final/pld_lane.gds
-$(LANE)/final/inputs.stamp: $(LANE)/route/pld_lane.odb FORCE
+# FINAL VIEWS
+# The last database of a level, with its DEF, netlist, extracted wires and
+# timing summary, is copied into final/, where the GDS, the checks, sign-off
+# and the hand-off read it. The lane's is the routed one.
+FINAL_FILES := odb def v spef
+define final_copy
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(LANE)/route/pld_lane.def flow/common/merge_gds.py --set gds="$(KIT_GDS)" \
+	@for kind in $(FINAL_FILES); do cp $(1)/$(2).$$kind $(@D)/; done
+	@cp $(1)/timing_summary.txt $(@D)/
+endef
+
+.PHONY: lane-final lane-gds
+lane-final: $(LANE)/final/pld_lane.odb
+$(LANE)/final/pld_lane.odb: $(LANE)/route/pld_lane.odb
+	$(call final_copy,$(LANE)/route,pld_lane)
+
+lane-gds: $(LANE)/final/pld_lane.gds
+$(LANE)/final/inputs.stamp: $(LANE)/final/pld_lane.odb FORCE
+	@$(STAMP) $@ $(LANE)/final/pld_lane.def flow/common/merge_gds.py --set gds="$(KIT_GDS)" \
 	  --set lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)"
 $(LANE)/final/pld_lane.gds: $(LANE)/final/inputs.stamp
-	$(MERGE_GDS) --def $(LANE)/route/pld_lane.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	$(MERGE_GDS) --def $(LANE)/final/pld_lane.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	  --gds $(KIT_GDS) --out $@ | tee $(@D)/merge.log
 
 # THRESHOLD VOLTAGE MIX
 # The specification allows SLVT on at most 28% of the cells of each level,
 # counted on the routed netlists, fill and taps left out.
-VT_STAGE ?= route
+VT_STAGE ?= final
 .PHONY: check-vt
-check-vt: $(LANE)/$(VT_STAGE)/pld_lane.odb $(BUILD)/pld_top/$(VT_STAGE)/pld_top.odb
+check-vt: $(LANE)/$(VT_STAGE)/pld_lane.v $(BUILD)/pld_top/$(VT_STAGE)/pld_top.v
 	python3 flow/common/cell_mix.py --netlist $(LANE)/$(VT_STAGE)/pld_lane.v --top pld_lane \
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) > $(LANE)/$(VT_STAGE)/cell_mix.txt
 	python3 flow/common/cell_mix.py --netlist $(BUILD)/pld_top/$(VT_STAGE)/pld_top.v --top pld_top \
@@ -268,11 +292,11 @@ HANDOFF := $(BUILD)/handoff
 handoff: lane-gds lane-abstract top-gds
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/pld_lane $(HANDOFF)/pld_top
-	cp $(LANE)/final/pld_lane.gds $(LANE)/route/pld_lane.v $(LANE)/route/pld_lane.spef \
+	cp $(LANE)/final/pld_lane.gds $(LANE)/final/pld_lane.v $(LANE)/final/pld_lane.spef \
 	  $(LANE_ABSTRACT)/pld_lane.lef $(LANE_ABSTRACT)/pld_lane_slow.lib $(LANE_ABSTRACT)/pld_lane_typical.lib \
 	  $(LANE_ABSTRACT)/pld_lane_fast.lib constraints/pld_lane_func.sdc constraints/pld_lane_shift.sdc \
 	  upf/pld_lane.upf $(HANDOFF)/pld_lane/
-	cp $(TOP)/final/pld_top.gds $(TOP)/route/pld_top.v $(TOP)/route/pld_top.spef \
+	cp $(TOP)/final/pld_top.gds $(TOP)/final/pld_top.v $(TOP)/final/pld_top.spef \
 	  constraints/pld_top_func.sdc constraints/pld_top_lanes_off.sdc constraints/pld_top_shift.sdc \
 	  constraints/pld_top_modes.tcl upf/pld_top.upf $(HANDOFF)/pld_top/
 	@ls -l $(HANDOFF)/pld_lane $(HANDOFF)/pld_top
@@ -288,6 +312,6 @@ signoff: handoff
 	signoff run signoff/pld_top.toml || status=1; \
 	for target in check-floorplan check-slack check-vt equiv xsim scan-shift check-clocks flat-timing \
 	  check-ir check-idle-power; do \
-	  $(MAKE) $$target EQUIV_STAGE=route XSIM_STAGE=route SCAN_SHIFT_STAGE=route || status=1; \
+	  $(MAKE) $$target EQUIV_STAGE=final XSIM_STAGE=final SCAN_SHIFT_STAGE=final || status=1; \
 	done; \
 	exit $$status

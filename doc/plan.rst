@@ -413,9 +413,9 @@ query port enter at the west, and the result slots leave at the east.
 
 ::
 
-   north | lane0 R0 | ch | lane1 R0 | ch | lane2 R0 | ch | lane3 R0 |  152.064 um
-         | west ports   fill, dispatch, sequencer   relays   east ports |   77.76 um
-   south | lane4 MX | ch | lane5 MX | ch | lane6 MX | ch | lane7 MX |  152.064 um
+   north | lane0 R0 | ch | lane1 R0 | ch | lane2 R0 | ch | lane3 R0 |  146.880 um
+         | west ports   fill, dispatch, sequencer   relays   east ports |  100.800 um
+   south | lane4 MX | ch | lane5 MX | ch | lane6 MX | ch | lane7 MX |  146.880 um
 
 Lanes 0 to 3 form the upper row from west to east and lanes 4 to 7 the
 lower row. Lane k and lane k + 4 stand in column k.
@@ -426,8 +426,10 @@ Sizes
 The first cut came from the estimate of 34,000 cells a lane. We derived the
 outline again from the first synthesis at D = 2 by the same method, with a
 growth allowance of 30% after the first placement showed 20% (run records
-"Lane placement 1" and "Lane placement 2"). Widths snap to the 0.576 µm
-track grid.
+"Lane placement 1" and "Lane placement 2"). Routing then showed that 10 µm
+pair channels carry too few tracks, so each channel is now as wide as the
+nets on its facing pins need (run records "Lane route 2" and "Lane route
+3"). Widths snap to the 0.576 µm track grid.
 
 .. list-table::
    :header-rows: 1
@@ -453,32 +455,35 @@ track grid.
      - 29,900 µm²
      - 31,190 µm²
    * - lane width
-     - nine 16.72 µm macro columns, four 10 µm pair channels, a 10 µm
-       pointer channel and two 2.5 µm edges
+     - nine 16.72 µm macro columns, four pair channels and a pointer
+       channel, two 2.5 µm edges. A pair channel carries the 405 nets of
+       its facing pins at 38.0 vertical tracks a micron and 85% use
+       (12.58 µm), the pointer channel 213 nets (6.64 µm)
      - 206 µm
-     - 205.632 µm
+     - 212.544 µm
    * - lane height
      - lane area over the lane width
      - 145 µm
-     - 152.064 µm
+     - 146.880 µm
    * - die width
      - four lanes and three channels
      - 842 µm
-     - 839.808 µm, channels 5.76 µm
+     - 867.456 µm, channels 5.76 µm
    * - die height
      - die width over the 2.2:1 outline
      - 383 µm
-     - 381.888 µm
+     - 394.560 µm
    * - spine height
      - die height less two lanes
      - 93 µm
-     - 77.76 µm
+     - 100.800 µm
 
 The channels are 5.76 µm against a limit of 12 µm. The macro row is 84 µm
-tall, which leaves a 68 µm band for the lane's logic along its spine edge.
-The spine's height is set by the outline, not by its cells. The top's
-25,000 cells take about 4,600 µm² at the same allowance, under 6% of the
-spine's 65,000 µm².
+tall and a 4.03 µm strip without rows above it carries the nets between
+channels, which leaves a band of about 57 µm for the lane's logic along its
+spine edge. The spine's height is set by the outline, not by its cells.
+The top's cells take about 9,500 µm² after routing, 11% of the spine's
+85,000 µm² of rows.
 
 Lane
 ~~~~
@@ -509,7 +514,7 @@ Top
   command tap, the two lane clock gates, clamps and result registers), to
   the east port registers.
 * The 1,056 east pins use M4 and M6 on every second track (96 nm and
-  128 nm), which needs about 58 µm of the spine's 77.76 µm. The 351 west pins
+  128 nm), which needs about 58 µm of the spine's 100.8 µm. The 351 west pins
   use the same layers.
 * The top routes signals on M1 to M7, mostly M2, M4 and M6 along the spine.
   M8 and M9 carry the top grid.
@@ -518,9 +523,11 @@ Power grid and bumps
 --------------------
 
 Bumps on a 50 µm pitch with 16 µm pads cover the die. No pad may straddle a
-lane-spine edge or a channel. With the first-cut outline this leaves 16
-columns from x = 46 µm and 8 rows from y = 16.5 µm, 128 bumps, with 2 µm of
-clearance to the nearest channel.
+lane-spine edge or a channel. The lanes stand every 218.304 µm, 18.304 µm off
+the pitch, so no grid keeps every pad off all three channels. The grid has
+17 columns from x = 33.7 µm and 8 rows from y = 22.3 µm, and the one column
+that crosses the middle channel (x = 433.7 µm) holds spine bumps only. That
+gives 130 bumps, with at least 7.4 µm of clearance in x and 14.3 µm in y.
 
 .. list-table::
    :header-rows: 1
@@ -532,8 +539,8 @@ clearance to the nearest channel.
      - 12 (4 columns, 3 rows)
      - 6 VDD_DEC, 6 VSS
    * - spine
-     - 32 (16 columns, 2 rows)
-     - 16 VDD, 16 VSS
+     - 34 (17 columns, 2 rows)
+     - 17 VDD, 17 VSS
 
 Each VDD_DEC bump carries 10 to 16 mA at peak.
 

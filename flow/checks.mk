@@ -2,12 +2,12 @@
 # Each check reads the routed databases of both levels. The variables below
 # name them, so that a check can also be pointed at another stage or trial.
 CHECKS ?= $(BUILD)/checks
-CHECK_LANE_DB ?= $(LANE)/route/pld_lane.odb
-CHECK_LANE_NETLIST ?= $(LANE)/route/pld_lane.v
-CHECK_LANE_SPEF ?= $(LANE)/route/pld_lane.spef
-CHECK_TOP_DB ?= $(TOP)/route/pld_top.odb
-CHECK_TOP_NETLIST ?= $(TOP)/route/pld_top.v
-CHECK_TOP_SPEF ?= $(TOP)/route/pld_top.spef
+CHECK_LANE_DB ?= $(LANE)/final/pld_lane.odb
+CHECK_LANE_NETLIST ?= $(LANE)/final/pld_lane.v
+CHECK_LANE_SPEF ?= $(LANE)/final/pld_lane.spef
+CHECK_TOP_DB ?= $(TOP)/final/pld_top.odb
+CHECK_TOP_NETLIST ?= $(TOP)/final/pld_top.v
+CHECK_TOP_SPEF ?= $(TOP)/final/pld_top.spef
 CHECK_LANE_VIEW_slow ?= $(TOP_LANE_LIB_slow)
 CHECK_LANE_VIEW_fast ?= $(TOP_LANE_LIB_fast)
 CHECK_CORNERS := slow fast

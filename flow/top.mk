@@ -136,19 +136,35 @@ $(TOP)/route/inputs.stamp: $(TOP)/groute/pld_top.odb $(TOP_TREE_VIEWS) FORCE
 $(TOP)/route/pld_top.odb: $(TOP)/route/inputs.stamp
 	$(call top_corners,route,$(TOP)/groute/pld_top.odb,$(TOP_LANE_LIB_slow),$(TOP_LANE_LIB_fast))
 
+# ECO ON THE ROUTED TOP
+# Scripted repairs of the last setup misses on the routed database, with
+# only the touched nets routed again.
+.PHONY: top-eco
+top-eco: $(TOP)/eco/pld_top.odb
+$(TOP)/eco/inputs.stamp: $(TOP)/route/pld_top.odb $(TOP_TREE_VIEWS) FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(TOP)/route/pld_top.odb $(TOP)/route/pld_top.spef $(TOP_TREE_VIEWS) $(TOP_CORNER_INPUTS) \
+	  flow/top/eco.tcl flow/top/port_clock.tcl $(TOP_CORNER_SETTINGS)
+$(TOP)/eco/pld_top.odb: $(TOP)/eco/inputs.stamp
+	$(call top_corners,eco,$(TOP)/route/pld_top.odb,$(TOP_LANE_LIB_slow),$(TOP_LANE_LIB_fast))
+
 # GDS
 # The routed DEF is streamed with the kit's cells and the lane's own GDS in
 # place of its abstract. The SRAMs inside the lane stay empty cells. The
 # reader takes a relative LEF path from the DEF's folder, so the lane's LEF
 # is named by its full path, or the mirrored lanes lose their height.
-.PHONY: top-gds
+# The top's final views are those after its ECO.
+.PHONY: top-final top-gds
+top-final: $(TOP)/final/pld_top.odb
+$(TOP)/final/pld_top.odb: $(TOP)/eco/pld_top.odb
+	$(call final_copy,$(TOP)/eco,pld_top)
+
 top-gds: $(TOP)/final/pld_top.gds
-$(TOP)/final/inputs.stamp: $(TOP)/route/pld_top.odb $(LANE)/final/pld_lane.gds FORCE
-	@mkdir -p $(@D)
-	@$(STAMP) $@ $(TOP)/route/pld_top.def $(LANE)/final/pld_lane.gds $(TOP_LANE_LEF) flow/common/merge_gds.py \
+$(TOP)/final/inputs.stamp: $(TOP)/final/pld_top.odb $(LANE)/final/pld_lane.gds FORCE
+	@$(STAMP) $@ $(TOP)/final/pld_top.def $(LANE)/final/pld_lane.gds $(TOP_LANE_LEF) flow/common/merge_gds.py \
 	  --set gds="$(KIT_GDS)" --set lefs="$(TECH_LEF) $(CELL_LEFS)"
 $(TOP)/final/pld_top.gds: $(TOP)/final/inputs.stamp
-	$(MERGE_GDS) --def $(TOP)/route/pld_top.def --lef $(TECH_LEF) $(CELL_LEFS) $(abspath $(TOP_LANE_LEF)) \
+	$(MERGE_GDS) --def $(TOP)/final/pld_top.def --lef $(TECH_LEF) $(CELL_LEFS) $(abspath $(TOP_LANE_LEF)) \
 	  --gds $(KIT_GDS) $(LANE)/final/pld_lane.gds --out $@ | tee $(@D)/merge.log
 
 # SIGN-OFF FEED POINTS

@@ -128,7 +128,7 @@ typical view only, so every slack that crosses a macro is an estimate.
      - 1 with the overflow stop lifted
      - 212.544 x 146.880 um outline in trial
    * - Lane route 3
-     - see commit
+     - 3028829
      - detailed route and GDS
      - +12.1 extracted
      - 0
@@ -136,3 +136,31 @@ typical view only, so every slack that crosses a macro is an estimate.
      - 11 tracks
      - 0
      - 6,651 um2 of cells, 61.8%, 212.544 x 146.880 um
+   * - Top routing, second run
+     - 67bf555
+     - detailed route and GDS
+     - -7.1 extracted
+     - -75.5
+     - +21.5 at SS, +7.1 at FF
+     - 0
+     - 6,428 (shorts at the lanes' pins)
+     - 8,693 um2 of cells
+   * - Lane sign-off, first whole run
+     - e9b96e1
+     - sign-off
+     - +15.6 (sign-off, every mode and corner)
+     - 0
+     - +9.3
+     - 11 tracks
+     - 0
+     - drop 0.705%, over the lane's 0.4%
+   * - Top routing, third run
+     - see its record
+     - detailed route, ECO and GDS
+     - +15.4 extracted
+     - 0
+     - +27.4 at SS, +8.4 at FF
+     - 0
+     - 0
+     - 64,150 cells after the first route
+

@@ -17,15 +17,15 @@ FUNCTION = [
     ("top-function", "signoff run signoff/pld_top.toml --only {function} --out build/signoff/function_top"),
 ]
 FLOW = [
-    ("flow", "make lane-route lane-gds lane-abstract top-route top-gds"),
+    ("flow", "make lane-gds lane-abstract top-gds"),
     ("lane-early", "signoff run signoff/pld_lane.toml --early build/pld_lane/place/pld_lane.def --out build/signoff/early_lane"),
     ("top-early", "signoff run signoff/pld_top.toml --early build/pld_top/place/pld_top.def --out build/signoff/early_top"),
     ("floorplan", "make check-floorplan check-power-sources"),
     ("slack", "make check-slack"),
     ("vt-mix", "make check-vt"),
-    ("equiv", "make equiv EQUIV_STAGE=route"),
-    ("four-state", "make -k xsim XSIM_STAGE=route"),
-    ("scan-shift", "make scan-shift SCAN_SHIFT_STAGE=route"),
+    ("equiv", "make equiv EQUIV_STAGE=final"),
+    ("four-state", "make -k xsim XSIM_STAGE=final"),
+    ("scan-shift", "make scan-shift SCAN_SHIFT_STAGE=final"),
 ]
 
 

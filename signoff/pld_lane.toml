@@ -3,7 +3,7 @@ design = "designs/pld_lane.json"
 
 [files]
 synth = "build/pld_lane/synth/pld_lane.v"
-def = "build/pld_lane/route/pld_lane.def"
+def = "build/pld_lane/final/pld_lane.def"
 gds = "build/pld_lane/final/pld_lane.gds"
 
 # MODES

@@ -3,7 +3,7 @@ design = "designs/pld_top.json"
 
 [files]
 synth = "build/pld_top/synth/pld_top.v"
-def = "build/pld_top/route/pld_top.def"
+def = "build/pld_top/final/pld_top.def"
 gds = "build/pld_top/final/pld_top.gds"
 
 # MODES

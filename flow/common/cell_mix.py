@@ -20,6 +20,20 @@ def lef_sizes(paths):
     return sizes
 
 
+def physical_only(paths):
+    # Fill, decap and tap cells carry no logic and stay out of the counts.
+    masters = set()
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and words[:2] == ["CLASS", "CORE"] and len(words) >= 3 and words[2].rstrip(";") in ("SPACER", "WELLTAP"):
+                masters.add(macro)
+    return masters
+
+
 def netlist_cells(path, top):
     # A flat netlist: one module, instances as "MASTER NAME (" at line start.
     cells = collections.Counter()
@@ -48,7 +62,10 @@ def main():
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
+    skipped = physical_only(args.lef)
     cells = netlist_cells(args.netlist, args.top)
+    physical = sum(count for name, count in cells.items() if name in skipped)
+    cells = collections.Counter({name: count for name, count in cells.items() if name not in skipped})
     if not cells:
         sys.exit(f"cell_mix: no cells found in {args.netlist}")
 
@@ -69,7 +86,7 @@ def main():
     area = sum(sizes[name] * count for name, count in standard.items())
     macro_area = sum(sizes.get(name, 0.0) * count for name, count in macros.items())
 
-    print(f"standard cells       {total:8d}")
+    print(f"standard cells       {total:8d}  (fill, decap and taps left out: {physical})")
     print(f"  flops              {flops:8d}")
     print(f"  clock gates        {gates:8d}")
     for vt in ("LVT", "RVT", "SLVT"):

@@ -40,8 +40,11 @@ if {$overflow_total > $overflow_limit} {
 }
 
 # REPAIR ON GLOBAL ROUTES
+# Slew and load are repaired with a margin, because the extracted wires of
+# the detailed route come out longer than the global routes (scan_en pins at
+# 335 ps against the 320 ps limit without it).
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -max_utilization 70
 repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 40
 detailed_placement

@@ -33,7 +33,9 @@ if {$overflow_total > $overflow_limit} {
 # fill and query inputs came out up to 11 ps slower than their estimates.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+# Slew and load are repaired with a margin, because the extracted wires of
+# the detailed route come out longer than the global routes.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 detailed_placement
@@ -80,11 +82,18 @@ if {[llength $unrouted] > 0} {
 # The kit's technology LEF gives no antenna rules, so the check finds
 # nothing to repair. A count above zero stops the stage.
 filler_placement FILLER*
+global_connect
 check_placement -verbose
 set antenna_count [check_antennas -report_file $stage_dir/antenna.txt]
 if {$antenna_count > 0} {
   error "route: $antenna_count antenna violations, see $stage_dir/antenna.txt"
 }
+
+# DATABASE
+# Written ahead of extraction, which drops the router's patches.
+write_def $stage_dir/$::env(DESIGN).def
+write_verilog $stage_dir/$::env(DESIGN).v
+write_db $stage_dir/$::env(DESIGN).odb
 
 # EXTRACTION
 # The platform has one set of extraction rules, read for each corner.
@@ -107,8 +116,3 @@ close $summary
 foreach corner $corners {
   report_clock_skew -scenes $corner -digits 1 >> $stage_dir/clock_tree.txt
 }
-
-# DATABASE
-write_def $stage_dir/$::env(DESIGN).def
-write_verilog $stage_dir/$::env(DESIGN).v
-write_db $stage_dir/$::env(DESIGN).odb
