@@ -285,11 +285,11 @@ check-vt: $(LANE)/$(VT_STAGE)/pld_lane.v $(BUILD)/pld_top/$(VT_STAGE)/pld_top.v
 	python3 scripts/check_vt.py $(LANE)/$(VT_STAGE)/cell_mix.txt $(BUILD)/pld_top/$(VT_STAGE)/cell_mix.txt
 
 # HAND-OFF VIEWS
-# Each level's GDS, netlist, extracted wires, constraints and power intent,
-# and the lane's abstract and timing views.
+# Each level's GDS, netlist, extracted wires, constraints, power intent,
+# abstract and timing views.
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
-handoff: lane-gds lane-abstract top-gds
+handoff: lane-gds lane-abstract top-gds top-abstract
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/pld_lane $(HANDOFF)/pld_top
 	cp $(LANE)/final/pld_lane.gds $(LANE)/final/pld_lane.v $(LANE)/final/pld_lane.spef \
@@ -298,7 +298,8 @@ handoff: lane-gds lane-abstract top-gds
 	  upf/pld_lane.upf $(HANDOFF)/pld_lane/
 	cp $(TOP)/final/pld_top.gds $(TOP)/final/pld_top.v $(TOP)/final/pld_top.spef \
 	  constraints/pld_top_func.sdc constraints/pld_top_lanes_off.sdc constraints/pld_top_shift.sdc \
-	  constraints/pld_top_modes.tcl upf/pld_top.upf $(HANDOFF)/pld_top/
+	  constraints/pld_top_modes.tcl upf/pld_top.upf $(TOP)/abstract/pld_top.lef $(TOP)/abstract/pld_top_slow.lib \
+	  $(TOP)/abstract/pld_top_typical.lib $(TOP)/abstract/pld_top_fast.lib $(HANDOFF)/pld_top/
 	@ls -l $(HANDOFF)/pld_lane $(HANDOFF)/pld_top
 
 # SIGN-OFF

@@ -3,8 +3,9 @@ Anthracite-PLD integration notes
 
 Anthracite-PLD is delivered as one hard block, ``pld_top``, for one HBM3
 channel of the accelerator. It contains eight ``pld_lane`` partitions on the
-switched rail VDD_DEC, and everything at its ports is on VDD. The first-cut
-outline is 839.808 x 381.888 µm, with every signal pin on the west and east edges.
+switched rail VDD_DEC, and everything at its ports is on VDD. The outline
+is 867.456 x 394.560 µm, with every signal pin on the west and east edges.
+``make handoff`` collects the views below in ``build/handoff``.
 The ports and their behaviour are specified in "Anthracite-PLD interface",
 and the floorplan in "Anthracite-PLD plan".
 
@@ -21,7 +22,8 @@ Views
    * - LEF
      - abstract of ``pld_top`` with its pins and obstructions
    * - Liberty
-     - timing views of ``pld_top`` at the slow and the fast corner
+     - timing views of ``pld_top`` at the slow, typical and fast corners,
+       written from the func constraints without driving cells
    * - netlist
      - Verilog of ``pld_top`` and ``pld_lane`` after routing, with scan
    * - SPEF

@@ -180,3 +180,32 @@ top-power-sources: $(TOP_PLAN_DIR)/pld_top.odb
 check-power-sources: $(TOP_PLAN_DIR)/pld_top.odb
 	tail -n +2 $(TOP_POWER_SOURCES) | diff -q - $(TOP_PLAN_DIR)/power_sources.toml \
 	  || { echo "check-power-sources: $(TOP_POWER_SOURCES) differs from the floorplan, run make top-power-sources"; exit 1; }
+
+# HAND-OFF ABSTRACT
+# The top's own LEF and timing views for the chip, from the final database.
+# As for the lane, the views are written from constraints without driving
+# cells, one corner a session.
+TOP_ABSTRACT := $(TOP)/abstract
+.PHONY: top-abstract
+top-abstract: $(TOP_ABSTRACT)/pld_top.lef $(TOP_ABSTRACT)/pld_top_fast.lib $(TOP_ABSTRACT)/pld_top_typical.lib
+$(TOP_ABSTRACT)/inputs.stamp: $(TOP)/final/pld_top.odb FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(TOP)/final/pld_top.odb $(TOP)/final/pld_top.spef $(TOP_CONSTRAINTS) $(LAYOUT_INPUTS) \
+	  flow/top/abstract.tcl $(TOP_LAYOUT_SETTINGS)
+$(TOP_ABSTRACT)/pld_top_func.sdc: $(TOP_ABSTRACT)/inputs.stamp
+	grep -v set_driving_cell constraints/pld_top_modes.tcl > $(@D)/pld_top_modes.tcl
+	cp $(TOP_SDC) $@
+define top_abstract
+	@echo "layout: pld_top abstract at the $(1) corner"
+	@MACRO_LEFS="$(TOP_LANE_LEF)" LIBS_$(1)="$(call cell_libs,$(2)) $(3)" \
+	STAGE_DIR=$(TOP_ABSTRACT) STAGE_INPUT=$(TOP)/final/pld_top.odb CORNER=$(1) \
+	SDC=$(TOP_ABSTRACT)/pld_top_func.sdc DESIGN=pld_top \
+	$(PNR_RUN) -log $(TOP_ABSTRACT)/abstract_$(1).log flow/top/abstract.tcl > /dev/null \
+	  || { tail -n 30 $(TOP_ABSTRACT)/abstract_$(1).log; exit 1; }
+endef
+$(TOP_ABSTRACT)/pld_top.lef $(TOP_ABSTRACT)/pld_top_slow.lib &: $(TOP_ABSTRACT)/pld_top_func.sdc
+	$(call top_abstract,slow,SS,$(TOP_LANE_LIB_slow))
+$(TOP_ABSTRACT)/pld_top_fast.lib: $(TOP_ABSTRACT)/pld_top_func.sdc
+	$(call top_abstract,fast,FF,$(TOP_LANE_LIB_fast))
+$(TOP_ABSTRACT)/pld_top_typical.lib: $(TOP_ABSTRACT)/pld_top_func.sdc
+	$(call top_abstract,typical,TT,$(LANE_ABSTRACT)/pld_lane_typical.lib)
