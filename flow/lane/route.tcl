@@ -44,7 +44,12 @@ if {$overflow_total > $overflow_limit} {
 # the detailed route come out longer than the global routes (scan_en pins at
 # 335 ps against the 320 ps limit without it).
 global_route -start_incremental
+# The scan enable is held by case analysis in every mode, so timing gives
+# its tree no slew. The case is lifted while the design is repaired, so that
+# the tree meets the slew limit too, and set again for the func mode.
+unset_case_analysis [get_ports {scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -max_utilization 70
 repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 40
 detailed_placement

@@ -35,7 +35,12 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 # Slew and load are repaired with a margin, because the extracted wires of
 # the detailed route come out longer than the global routes.
+# The scan enable is held by case analysis in every mode, so timing gives
+# its tree no slew. The case is lifted while the design is repaired, so that
+# the tree meets the slew limit too, and set again for the func mode.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 detailed_placement
