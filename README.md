@@ -9,37 +9,39 @@ distributor, dispatcher, collector and power sequencer on VDD. Eight
 hardened lane partitions, `pld_lane`, each with ten SRAM macros, sit on the
 switched rail VDD_DEC and enter the top through AND clamps.
 
-![Placed top: eight lanes around the spine](doc/pld_top_placed.png)
+![Routed top: eight lanes around the spine](doc/pld_top_routed.png)
 
-The picture is the placed top of the run record "Top placement, fourth run"
-(lanes as hardened blocks, the spine's cells in grey), drawn by
+The picture is the routed top of the run record "Top routing, third run"
+(lanes as hardened blocks, the spine's signal wires on M2 to M7), drawn by
 `make doc-pictures`.
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size at 714 ps, and both are stitched and have clock trees. Routing,
-GDS, the whole sign-off runs and the hand-off views are still to come.
+The design is **not signed off**. Both levels are routed to GDS at full size
+at 714 ps with no router violation, and each has had a whole sign-off run.
+The open items are listed below and in `signoff/pending`.
 
 ## Targets
 
 Figures at the slow corner (SS) with 5% OCV and the specification's
-uncertainty, at placement with ideal clocks, unless the row says otherwise.
-Every figure that crosses an SRAM rests on its typical-only view and is an
-estimate.
+uncertainty, on extracted parasitics of the final layouts, unless the row
+says otherwise. Every figure that crosses an SRAM rests on its typical-only
+view and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, lane | 714 ps (placed WNS at least -36 ps at this stage) | setup WNS +21.3 ps, hold +42.3 ps | "Lane placement 2", 3deff8b |
-| core clock, top | 714 ps (placed WNS at least -36 ps at this stage) | setup WNS -20.4 ps, TNS -47.9 ps, hold +40.0 ps | "Top placement, fourth run", cb447ab |
-| hold at FF | no negative slack | lane +9.5 ps, top +4.3 ps after the clock trees, before routing | "Lane clock tree and routing, first run", "Top scan, clock tree and global routing, first run" |
-| partition utilization | 63% | 61.1% at placement | "Lane placement 2" |
-| channels between partitions | at most 12 um | 5.76 um | "Top floorplan", floorplan check |
-| SLVT share | at most 28% of cells | lane 19.2%, top 7.4% after placement | `make check-vt`, 2dd77cd |
-| static IR drop | 3% a rail at 1.25 times peak (top 2.0%, lane 0.4% at peak) | VDD_DEC 1.44%, VDD 0.99% (grid-only estimate of the top) | "Top grid, IR estimate before layout" |
-| idle standard-cell power | at most 15% of peak | not measured | |
-| forward skip | at most 18 cycles | 17 cycles | bench `test=skip_latency`, fbe9214 |
-| engine rate | at least 7,200 postings per kcycle and unit of D | 7,928 (15,856 per kcycle at D = 2) | bench `test=workload`, fbe9214 |
-| isolation | no unknown in the top with every lane output unknown, correct decode after power-up | no unknown in the top's 11,171 registers or outputs over 300 cycles, decode correct on all lanes (placed netlist; the final netlist is not routed yet) | `make xsim-isolation`, 3e0d8e2 |
-| cells | about 34,000 a lane, 25,000 in the top | lane 39,743 at D = 2, top 34,408 | synthesis at cb447ab |
+| core clock, lane | 714 ps | setup WNS +13.4 ps, hold +25.7 ps (flow) | "Lane sign-off, second whole run" |
+| core clock, top | 714 ps | setup WNS +15.4 ps, hold +27.4 ps (flow) | "Top routing, third run" |
+| hold at FF | no negative slack | lane +9.4 ps, top +8.4 ps (flow) | as above |
+| flat timing, both levels | no negative slack | setup +6.9 ps, hold +8.4 ps over every mode and corner | `make flat-timing`, "Top sign-off, first whole run" |
+| partition utilization | 63% | 62.0% after routing | "Lane sign-off, second whole run" |
+| channels between partitions | at most 12 um | 5.76 um | `make check-floorplan` |
+| SLVT share | at most 28% of cells | lane 23.8%, top 20.0% (fill and taps left out) | `make check-vt` |
+| static IR drop | 3% a rail at 1.25 times peak (top 2.0%, lane 0.4% at peak) | lane 0.268% (trial grid, see record) | "Lane sign-off, first whole run" |
+| idle standard-cell power | at most 15% of peak | 13.2% on a routed trial | `make check-idle-power` |
+| forward skip | at most 18 cycles | 17 cycles | bench `test=skip_latency` |
+| engine rate | at least 7,200 postings per kcycle and unit of D | 7,928 (15,856 per kcycle at D = 2) | bench `test=workload` |
+| isolation | no unknown in the top with every lane output unknown, correct decode after power-up | see open items | `make xsim-isolation` |
+| cells | about 34,000 a lane, 25,000 in the top | lane 39,743 at D = 2, top 34,408 in synthesis | sign-off size check |
+| outline | lane utilization sets it | lane 212.544 x 146.880 um, die 867.456 x 394.560 um | plan, "Floorplan" |
 
 The decode width is 2, the width whose lane comes nearest the cell estimate
 (run record "Lane synthesis and the decode width"). About 7,300 flops of
@@ -48,49 +50,46 @@ only 7 to 9% smaller than D = 4 and the lane stays 17% over the estimate.
 
 ## Open items
 
-- Negative placed slack at the top (-20.4 ps), listed in `signoff/pending`.
-- The sign-off mutation check catches 27 of 30 mutants at the lane and 25
-  of 30 at the top, against 26. The top's five survivors change nothing
-  at a port, and the row stands in `signoff/pending` with the reasons.
-  Coverage is 99.7% of lines and 99.5% of branches at the top and 100% at
-  the lane.
-- Neither level routes yet. Both are stitched and have clock trees (make
-  targets `lane-stitch`, `lane-cts`, `top-stitch`, `top-cts`): the lane
-  meets setup and hold at both corners after its tree, and the top's port
-  registers lie within 10 ps of their mean. Global routing overflows at
-  both levels: in the lane's 10 um SRAM pair channels (run record "Lane
-  clock tree and routing, first run") and in the top east of the west
-  region, where the west units' logic is placed (run record "Top scan,
-  clock tree and global routing, first run").
-- GDS, the lane's views from a routed lane, and every check that needs a
-  routed layout: the whole sign-off runs, the skew script, flat timing,
-  idle power and IR of both levels. The four-state reset and isolation
-  checks run on the placed top netlist until a routed one exists.
-- The UPF names the RTL clamps as the isolation, but synthesis flattens
-  the clamp modules, so those instance names exist only in the RTL.
+- The sign-off mutation check catches 25 of 30 mutants at the top, against
+  26. The five survivors change nothing at a port, and the row stands in
+  `signoff/pending` with the reasons. Three of them are caught by the probe
+  testbench, which reads inside the design and so cannot be the sign-off
+  bench.
+- The lane's LEF closes M6 over the lane apart from its edges, so the top
+  crosses the lanes on M7 only.
+- The UPF names the RTL clamps as the isolation, but synthesis flattens the
+  clamp modules, so those instance names exist only in the RTL.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench, coverage and mutant checks at both levels beside the
-flow at full size (synthesis, floorplan, power grid, placement and the
-lane's views), the early sign-off check of both placed layouts, the
-floorplan, slack and SLVT checks, the equivalence proofs, the four-state
-reset and isolation checks, the scan stitch and clock trees of both levels and
-the scan shift simulation through every chain, and ends with a line of passed
-and failed checks. It took 9.5 minutes on this 15-core machine. Routing is not
-in it yet, since neither level routes.
+command's lock, design, bench, coverage and mutant checks at both levels
+beside the flow at full size: synthesis, floorplan, grid, placement, scan,
+clock trees, routing, the top's ECO stage and GDS at both levels, then the
+early sign-off check of both placed layouts, the floorplan, feed point,
+slack and router violation, and SLVT checks, the equivalence proofs of the
+final netlists, the four-state reset and isolation checks and the scan
+shift simulation through every chain. It ends with a line of passed and
+failed checks.
+
+`make signoff` builds both levels and their hand-off views from this
+checkout, runs the sign-off command on the lane and then on the top, and
+then the project's own checks of what the command does not measure.
 
 | target | what it does |
 |---|---|
-| `make lane-place`, `make top-place` | one level from RTL to placement |
-| `make lane-abstract` | the lane's LEF and Liberty for the top |
-| `make lane-cts`, `make top-cts` | scan stitch and clock tree of a level |
-| `make lane-route`, `make top-groute` | routing (both stop on global-route overflow today) |
+| `make lane-gds`, `make top-gds` | one level from RTL to GDS (the top with the lane's views and GDS) |
+| `make lane-abstract`, `make top-abstract` | LEF and Liberty of a level, from its final layout |
+| `make top-eco` | scripted repairs on the routed top |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and UPF of both levels in `build/handoff` |
+| `make signoff` | the above, the sign-off command on both levels and every own check |
+| `make check-clocks` | skew, insertion delay and clock-pin slew by level, mode and corner |
+| `make flat-timing` | the top and its eight lanes timed flat, every mode and corner |
+| `make check-ir`, `make check-idle-power` | drop per rail over both levels, idle against peak power |
 | `make xsim`, `make scan-shift` | the four-state and scan shift simulations |
-| `make synth-counts` | the lane at D = 2, 3 and 4 |
 | `make check-floorplan`, `make check-slack`, `make check-vt` | the floorplan, slack and SLVT checks |
 | `make equiv` | the last netlists against the RTL |
+| `make synth-counts` | the lane at D = 2, 3 and 4 |
 | `make doc-pictures` | the pictures in doc/ |
 
 The project needs the machine's sign-off command `signoff`; only its
