@@ -155,12 +155,21 @@ typical view only, so every slack that crosses a macro is an estimate.
      - 0
      - drop 0.705%, over the lane's 0.4%
    * - Top routing, third run
-     - see its record
+     - 94f556f
      - detailed route, ECO and GDS
-     - +15.4 extracted
+     - +9.5 extracted
      - 0
-     - +27.4 at SS, +8.4 at FF
+     - +29.0 at SS, +9.2 at FF
      - 0
      - 0
-     - 64,150 cells after the first route
+     - 67,203 cells after the ECO stage
+   * - Lane sign-off, second whole run
+     - 94f556f
+     - sign-off, SIGNOFF PASS
+     - +17.0 (sign-off, every mode and corner)
+     - 0
+     - +9.3
+     - 23 tracks
+     - 0
+     - drop 0.271%, 63.7% utilization
 

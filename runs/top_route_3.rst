@@ -46,7 +46,9 @@ Results
 -------
 
 All figures come from extracted parasitics in the flow's own sessions,
-func mode, at the commit that holds this record.
+func mode, at commit 94f556f, on the lane of "Lane sign-off, second whole
+run". A clean build from that commit in a fresh clone gave the same
+figures at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -65,12 +67,12 @@ func mode, at the commit that holds this record.
      - 0
    * - setup WNS at SS / FF (ps)
      - -7.1 / +167.8
-     - +15.4 / +170.4
-     - +15.4 / +170.4
+     - +9.5 / +172.5
+     - +9.5 / +172.5
    * - hold WNS at SS / FF (ps)
      - +21.5 / +7.1
-     - +27.4 / +8.4
-     - +27.4 / +8.4
+     - +29.0 / +9.2
+     - +29.0 / +9.2
    * - port registers from their mean arrival
      - within 30 ps
      - within 30 ps
