@@ -53,6 +53,12 @@ model = ["sim/fakeram_256x64.v"]
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["qry_data[59]", "qry_data[62]", "qry_data[63]"]
+reason = "bits that the query word leaves ignored (interface, Query word)"
