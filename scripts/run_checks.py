@@ -41,7 +41,11 @@ def run_group(checks, function_checks, log_dir, results):
         with open(log, "w") as out:
             code = subprocess.call(command, shell=True, stdout=out, stderr=subprocess.STDOUT)
         seconds = time.time() - start
-        last = log.read_text(errors="replace").strip().splitlines()
+        try:
+            last = log.read_text(errors="replace").strip().splitlines()
+        except OSError as error:
+            last = [f"no log: {error}"]
+            code = code or 1
         verdict = last[-1] if last else ""
         # A sign-off run with --only or --early ends PARTIAL at best, and OPEN when every
         # failure is on the pending list; both exit 0.
@@ -70,6 +74,11 @@ def main():
     for thread in threads:
         thread.join()
 
+    # A check whose group stopped without a result counts as failed.
+    reported = {result[0] for result in results}
+    for name, _ in FUNCTION + FLOW:
+        if name not in reported:
+            results.append((name, "FAIL", 0.0, "no result: its group stopped"))
     passed = sum(1 for result in results if result[1] == "PASS")
     failed = len(results) - passed
     for name, verdict, seconds, line in results:
