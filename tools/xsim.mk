@@ -5,7 +5,7 @@
 # check then runs on both final netlists, and RTL for other stages or rtl.
 XSIM_STAGE ?= place
 XSIM_NETLIST ?= $(BUILD)/pld_top/$(XSIM_STAGE)/pld_top.v
-XSIM_LANE_STAGE ?= $(if $(filter route,$(XSIM_STAGE)),route)
+XSIM_LANE_STAGE ?= $(if $(filter route final,$(XSIM_STAGE)),$(XSIM_STAGE))
 XSIM_LANE_NETLIST ?= $(if $(filter-out rtl,$(XSIM_LANE_STAGE)),$(BUILD)/pld_lane/$(XSIM_LANE_STAGE)/pld_lane.v)
 XSIM_RUN = SIM=$(SIM) TOOL_THREADS=$(TOOL_THREADS) python3 tools/xsim.py
 
