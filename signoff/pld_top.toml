@@ -62,3 +62,26 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["qry_data[59]", "qry_data[62]", "qry_data[63]"]
 reason = "bits that the query word leaves ignored (interface, Query word)"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_power_seq.ack_flag_q", "u_power_seq.pm_req_q"]
+reason = "the power handshake: the request into clk and the parked flag back into pm_clk, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.meta"]
+reason = "the core reset, asynchronous at its port, synchronized in the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["pm_rst_n"]
+to = ["u_pm_reset_sync.meta"]
+reason = "the power manager's reset, asynchronous at its port, synchronized in the pm_clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_power_seq.pm_alive_q"]
+reason = "the flag that tells the clk domain that the pm_clk domain is out of reset, through its own synchronizer"
