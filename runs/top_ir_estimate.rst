@@ -100,3 +100,21 @@ What it leaves out
 * Both power figures are estimates, and the spine's current is spread
   evenly rather than where the placed cells draw it.
 * Resistances are the kit's for M1 to M7, and no current density is judged.
+
+Second estimate, on the new outline
+-----------------------------------
+
+The lane grew to 212.544 x 146.880 um and the die to 867.456 x 394.560 um,
+and the bump column over the middle channel keeps only its spine bumps
+(design review F1 and F3). The same estimate on that floorplan, with the
+routed lane's abstract, gives::
+
+  VDD_DEC  worst 8.87 mV (1.27%) at u_lane5/VDD at 324.5760 110.9550
+  VDD      worst 4.29 mV (0.61%) at TAP_TAPCELL_ROW_548_761/VDD at 849.3660 148.2300
+  VSS      worst 8.68 mV (1.24%) at u_lane1/VSS at 324.5760 283.3150
+
+Every rail stays within the top's 2.0% share. With the lane's own 0.271%
+from "Lane sign-off, second whole run", VDD_DEC comes to about 1.54% at
+peak, or 1.93% at 1.25 times peak, against the 3% limit. These figures are
+estimates, since the sign-off command did not measure the top's drop (run
+record "Top sign-off, first whole run").
