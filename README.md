@@ -17,7 +17,8 @@ The picture is the routed top of the run record "Top routing, third run"
 
 The design is **not signed off**. Both levels are routed to GDS at full size
 at 714 ps with no router violation, and each has had a whole sign-off run.
-The open items are listed below and in `signoff/pending`.
+The lane passes, and the top's open items are listed below and in
+`signoff/pending`.
 
 ## Targets
 
@@ -28,18 +29,18 @@ view and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, lane | 714 ps | setup WNS +13.4 ps, hold +25.7 ps (flow) | "Lane sign-off, second whole run" |
-| core clock, top | 714 ps | setup WNS +15.4 ps, hold +27.4 ps (flow) | "Top routing, third run" |
-| hold at FF | no negative slack | lane +9.4 ps, top +8.4 ps (flow) | as above |
-| flat timing, both levels | no negative slack | setup +6.9 ps, hold +8.4 ps over every mode and corner | `make flat-timing`, "Top sign-off, first whole run" |
-| partition utilization | 63% | 62.0% after routing | "Lane sign-off, second whole run" |
+| core clock, lane | 714 ps | sign-off slack +17.0 ps setup, +9.3 ps hold over every mode and corner | "Lane sign-off, second whole run" (SIGNOFF PASS) |
+| core clock, top | 714 ps | setup +9.5 ps, hold +29.0 ps at SS (flow) | "Top routing, third run" |
+| hold at FF | no negative slack | lane +9.4 ps, top +9.2 ps (flow) | as above |
+| flat timing, both levels | no negative slack | setup +8.7 ps, hold +9.2 ps over every mode and corner | `make flat-timing` at 94f556f |
+| partition utilization | 63% | 62.0% of cells and macros after routing (63.7% with taps, sign-off) | "Lane sign-off, second whole run" |
 | channels between partitions | at most 12 um | 5.76 um | `make check-floorplan` |
-| SLVT share | at most 28% of cells | lane 23.8%, top 20.0% (fill and taps left out) | `make check-vt` |
-| static IR drop | 3% a rail at 1.25 times peak (top 2.0%, lane 0.4% at peak) | lane 0.268% (trial grid, see record) | "Lane sign-off, first whole run" |
-| idle standard-cell power | at most 15% of peak | 13.2% on a routed trial | `make check-idle-power` |
+| SLVT share | at most 28% of cells | lane 23.2%, top 17.4% (fill and taps left out) | `make check-vt` at 94f556f |
+| static IR drop | 3% a rail at 1.25 times peak (top 2.0%, lane 0.4% at peak) | lane 0.271% (sign-off); top VDD_DEC 1.27%, VDD 0.61% (grid-only estimate), so about 1.93% at 1.25 times peak; the top's own sign-off figure is missing | "Lane sign-off, second whole run", "Top grid, IR estimate before layout" |
+| idle standard-cell power | at most 15% of peak | 13.1% (idle 29.4 mW, peak 223.8 mW, both levels) | `make check-idle-power` at 94f556f |
 | forward skip | at most 18 cycles | 17 cycles | bench `test=skip_latency` |
 | engine rate | at least 7,200 postings per kcycle and unit of D | 7,928 (15,856 per kcycle at D = 2) | bench `test=workload` |
-| isolation | no unknown in the top with every lane output unknown, correct decode after power-up | see open items | `make xsim-isolation` |
+| isolation | no unknown in the top with every lane output unknown, correct decode after power-up | no unknown in the top's 11,171 registers or outputs, decode correct on every lane after power returns, on the final netlists of both levels | `make xsim-isolation XSIM_STAGE=final` at 94f556f |
 | cells | about 34,000 a lane, 25,000 in the top | lane 39,743 at D = 2, top 34,408 in synthesis | sign-off size check |
 | outline | lane utilization sets it | lane 212.544 x 146.880 um, die 867.456 x 394.560 um | plan, "Floorplan" |
 
@@ -50,15 +51,35 @@ only 7 to 9% smaller than D = 4 and the lane stays 17% over the estimate.
 
 ## Open items
 
-- The sign-off mutation check catches 25 of 30 mutants at the top, against
-  26. The five survivors change nothing at a port, and the row stands in
-  `signoff/pending` with the reasons. Three of them are caught by the probe
-  testbench, which reads inside the design and so cannot be the sign-off
-  bench.
+The lane is signed off (SIGNOFF PASS). The top's whole run (run record
+"Top sign-off, first whole run") leaves these open, each in
+`signoff/pending`:
+
+- The command's zero-delay simulation of the top's netlists fails every
+  run: queries to lanes 1 to 3 and 5 to 6 end NOT_RESIDENT. eqcheck proves
+  both netlists equal to the RTL, and the four-state reset, isolation and
+  probe simulations of the final netlists pass. The cause is not found,
+  so the top's power and drop are not measured by the command, and the
+  sum of drops per rail rests on the grid-only estimate.
+- The scan stitch drives lane 0's `scan_in` from the top's chains, where
+  the RTL drives it from the scan port register. Only test mode reads it,
+  and eqcheck proves the top with that pin tied in both copies, but the
+  command's equivalence and RTL checks see the difference.
+- The mutation check catches 25 of 30 mutants at the top, against 26. The
+  five survivors change nothing at a port. Three of them are caught by the
+  probe testbench, which reads inside the design and so cannot be the
+  sign-off bench.
+
+Known weaknesses:
+
 - The lane's LEF closes M6 over the lane apart from its edges, so the top
   crosses the lanes on M7 only.
 - The UPF names the RTL clamps as the isolation, but synthesis flattens the
   clamp modules, so those instance names exist only in the RTL.
+
+The RTL is frozen at commit e1c1979. The outline that the lane's
+utilization gives is a lane of 212.544 x 146.880 um and a die of 867.456 x
+394.560 um.
 
 ## Building and testing
 
