@@ -34,3 +34,9 @@ xsim-window:
 
 xsim-window-two-state:
 	$(XSIM_RUN) bench --dump --verilator $(addprefix --run ,$(XSIM_WINDOW_RUNS)) --out $(BUILD)/xsim
+
+# The sign-off testbench, every run, on the top netlist of XSIM_STAGE with
+# the lanes as RTL, in four states.
+.PHONY: xsim-netbench
+xsim-netbench:
+	$(XSIM_RUN) netbench --netlist $(XSIM_NETLIST) --out $(BUILD)/xsim

@@ -22,11 +22,14 @@ CELL_FILES = [
     "empty.v",
 ]
 MACRO_MODELS = ["sim/fakeram_256x128.v", "sim/fakeram_256x64.v"]
-BENCHES = {
-    "reset": ("reset_x_tb", "tests/reset_x_tb.sv"),
-    "isolation": ("isolation_tb", "tests/isolation_tb.sv"),
-}
 TESTBENCH = ["tb/pld_tb_bus.sv", "tb/pld_tb_pkg.sv", "tb/pld_tb.sv"]
+# The sign-off testbench on a netlist stands in for the sign-off command's
+# gate-level runs of the top, which fail in two states (see signoff/pending).
+BENCHES = {
+    "reset": ("reset_x_tb", ["tests/reset_x_tb.sv"]),
+    "isolation": ("isolation_tb", ["tests/isolation_tb.sv"]),
+    "netbench": ("pld_tb", TESTBENCH),
+}
 PROBE = ("pld_probe_tb", "tests/pld_probe_tb.sv")
 
 # Output pin of each state-holding cell of the kit, by name prefix.
@@ -128,7 +131,7 @@ def run(check, level, netlist, lane_netlist, out, plusargs):
         files.append(out / "cells_flavours.v")
         options += ["-nospecify", "+define+TOP_STATE", f"+incdir+{out}"]
     files += [ROOT / path for path in MACRO_MODELS]
-    files.append(ROOT / bench)
+    files += [ROOT / path for path in bench]
     file_list = out / "files.f"
     file_list.write_text("".join(f"{path}\n" for path in files))
 
@@ -144,8 +147,8 @@ def run(check, level, netlist, lane_netlist, out, plusargs):
 
     seconds = time.time() - start
     lines = (out / "sim.log").read_text(errors="replace").splitlines()
-    passed = code == 0 and any(line.startswith("XSIM PASS") for line in lines) \
-        and not any(line.startswith("XSIM FAIL") for line in lines)
+    passed = code == 0 and any(line.startswith(("XSIM PASS", "BENCH PASS")) for line in lines) \
+        and not any(line.startswith(("XSIM FAIL", "BENCH FAIL")) for line in lines)
     notes = [line for line in lines if line.startswith(top.replace("_tb", "") + ":")]
     shown = notes if len(notes) <= 12 else notes[:8] + ["..."] + notes[-4:]
     for line in shown:
@@ -246,6 +249,19 @@ def main():
         return run_bench(args.out / f"{kind}_{engine}{args.name}", args.verilator, args.run, args.dump)
 
     failed = 0
+    if args.check == "netbench":
+        # Every run of the design file, one folder each, on the netlist.
+        for name, words in bench_runs():
+            if args.run and name not in args.run:
+                continue
+            folder = args.out / f"netbench_{name}{args.name}"
+            passed, detail = run(args.check, "netlist", args.netlist, args.lane_netlist, folder,
+                                 [word.lstrip("+") for word in words])
+            if not passed and (folder / "sim.log").is_file():
+                detail += "; " + "; ".join(bench_verdict(folder / "sim.log", 1)[1])
+            print(f"{'PASS' if passed else 'FAIL'} xsim-netbench {name}: {detail}")
+            failed += not passed
+        return 1 if failed else 0
     for level in args.level or ["netlist"]:
         folder = args.out / f"{args.check}_{level}{args.name}"
         passed, detail = run(args.check, level, args.netlist, args.lane_netlist, folder, args.plusarg)
