@@ -311,7 +311,7 @@ signoff: handoff
 	status=0; \
 	signoff run signoff/pld_lane.toml || status=1; \
 	signoff run signoff/pld_top.toml || status=1; \
-	for target in check-floorplan check-slack check-vt equiv xsim scan-shift check-clocks flat-timing \
+	for target in check-floorplan check-slack check-vt equiv xsim xsim-netbench scan-shift check-clocks flat-timing \
 	  check-ir check-idle-power; do \
 	  $(MAKE) $$target EQUIV_STAGE=final XSIM_STAGE=final SCAN_SHIFT_STAGE=final || status=1; \
 	done; \
