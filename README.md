@@ -55,11 +55,13 @@ The lane is signed off (SIGNOFF PASS). The top's whole run (run record
 "Top sign-off, first whole run") leaves these open, each in
 `signoff/pending`:
 
-- The command's zero-delay simulation of the top's netlists fails every
-  run: queries to lanes 1 to 3 and 5 to 6 end NOT_RESIDENT. eqcheck proves
-  both netlists equal to the RTL, and the four-state reset, isolation and
-  probe simulations of the final netlists pass. The cause is not found,
-  so the top's power and drop are not measured by the command, and the
+- The command's zero-delay two-state simulation of the top's netlists fails
+  every run: queries to lanes 1 to 3 and 5 to 6 end NOT_RESIDENT. The same
+  testbench passes all 10 runs on the final top netlist in the four-state
+  simulator (`make xsim-netbench XSIM_STAGE=final`), and eqcheck proves
+  both netlists equal to the RTL, so the rows stand as a fault of the
+  command (reasons starting with `tool:`) and that check stands in. The
+  command therefore measures neither the top's power nor its drop, and the
   sum of drops per rail rests on the grid-only estimate.
 - The scan stitch drives lane 0's `scan_in` from the top's chains, where
   the RTL drives it from the scan port register. Only test mode reads it,
