@@ -172,4 +172,13 @@ typical view only, so every slack that crosses a macro is an estimate.
      - 23 tracks
      - 0
      - drop 0.271%, 63.7% utilization
+   * - Top sign-off, first whole run
+     - 94f556f
+     - sign-off (open, see the record)
+     - flow +9.5, flat +8.7
+     - 0
+     - flow +9.2 at FF, flat +9.2
+     - 0
+     - 0 router, 18 V4 spacing markers in the deck
+     - 867.456 x 394.560 um die
 

@@ -30,7 +30,7 @@ view and is an estimate.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, lane | 714 ps | sign-off slack +17.0 ps setup, +9.3 ps hold over every mode and corner | "Lane sign-off, second whole run" (SIGNOFF PASS) |
-| core clock, top | 714 ps | setup +9.5 ps, hold +29.0 ps at SS (flow) | "Top routing, third run" |
+| core clock, top | 714 ps | sign-off slack, corners and electrical checks pass in every mode and corner; flow setup +9.5 ps, hold +29.0 ps at SS | "Top sign-off, first whole run", "Top routing, third run" |
 | hold at FF | no negative slack | lane +9.4 ps, top +9.2 ps (flow) | as above |
 | flat timing, both levels | no negative slack | setup +8.7 ps, hold +9.2 ps over every mode and corner | `make flat-timing` at 94f556f |
 | partition utilization | 63% | 62.0% of cells and macros after routing (63.7% with taps, sign-off) | "Lane sign-off, second whole run" |
@@ -67,6 +67,11 @@ The lane is signed off (SIGNOFF PASS). The top's whole run (run record
   the RTL drives it from the scan port register. Only test mode reads it,
   and eqcheck proves the top with that pin tied in both copies, but the
   command's equivalence and RTL checks see the difference.
+- The DRC deck finds 18 V4 spacing markers at the lower edge of the upper
+  lane row, where the top's vias to lane pins stand beside the lanes' own
+  vias. The lane's abstract keeps its edge metal but not its cuts.
+- The whole top run had not reported its routing, clock, SDC, exception,
+  levels and record checks when the session ended.
 - The mutation check catches 25 of 30 mutants at the top, against 26. The
   five survivors change nothing at a port. Three of them are caught by the
   probe testbench, which reads inside the design and so cannot be the
