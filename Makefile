@@ -117,10 +117,14 @@ $(LANE_ABSTRACT)/inputs.stamp: $(LANE_ROUTED) FORCE
 	  flow/lane/open_pins.py $(LAYOUT_SETTINGS) --set lef_options="$(LANE_LEF_OPTIONS)"
 $(LANE_ABSTRACT)/pld_lane_abstract.sdc: $(LANE_ABSTRACT)/inputs.stamp
 	grep -v set_driving_cell $(LANE_SDC) > $@
-$(LANE_ABSTRACT)/pld_lane.lef $(LANE_ABSTRACT)/pld_lane_slow.lib &: $(LANE_ABSTRACT)/pld_lane_abstract.sdc \
-  flow/lane/open_pins.py
+$(LANE_ABSTRACT)/pld_lane_shapes.lef $(LANE_ABSTRACT)/pld_lane_slow.lib &: $(LANE_ABSTRACT)/pld_lane_abstract.sdc
 	$(call layout,pld_lane,abstract,$(LANE_ROUTED),slow,$<)
-	python3 flow/lane/open_pins.py $(LANE_ABSTRACT)/pld_lane_shapes.lef $(LANE_ABSTRACT)/pld_lane.lef
+# The pins' own wires are opened, and the via cuts near the edges, which the
+# abstract leaves out, come from the lane's GDS.
+$(LANE_ABSTRACT)/pld_lane.lef: $(LANE_ABSTRACT)/pld_lane_shapes.lef $(LANE)/final/pld_lane.gds \
+  flow/lane/open_pins.py flow/lane/edge_cuts.py
+	python3 flow/lane/open_pins.py $< $(LANE_ABSTRACT)/pld_lane_open.lef
+	$(PYTHON_EXE) flow/lane/edge_cuts.py $(LANE_ABSTRACT)/pld_lane_open.lef $@ --gds $(LANE)/final/pld_lane.gds
 $(LANE_ABSTRACT)/pld_lane_fast.lib: $(LANE_ABSTRACT)/pld_lane_abstract.sdc
 	$(call layout,pld_lane,abstract,$(LANE_ROUTED),fast,$<)
 $(LANE_ABSTRACT)/pld_lane_typical.lib: $(LANE_ABSTRACT)/pld_lane_abstract.sdc

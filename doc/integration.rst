@@ -132,8 +132,8 @@ Scan
    * - port
      - use
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - chains 0 to 7 on ``clk``, each through part of the top and one chain
-       of every lane
+     - chains 0 to 7 on ``clk``, each through one chain of every lane and
+       then part of the top
    * - ``scan_in[8]``, ``scan_out[8]``
      - chain 8 on ``pm_clk``
    * - ``scan_en``
@@ -149,10 +149,11 @@ scan inputs are held at 0 while the rail is off. Scan tests must therefore
 run with VDD_DEC on and the lanes powered up (``pm_req`` low after a core
 reset).
 
-Not yet delivered
------------------
+Status of the views
+-------------------
 
-At this stage the design is not routed and has not been signed off. The
-UPF and the hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are
-not built yet, and the chain lengths, bump positions and outline above are
-the first cut.
+Both levels are routed and streamed to GDS, and ``make handoff`` builds
+every view above from a clean checkout. The lane is signed off. The top is
+not signed off yet, and the items still open are listed in the README and
+in ``signoff/pending``. The Liberty views of the lane rest on a typical-only
+SRAM model, so the top's timing figures across the lanes are estimates.

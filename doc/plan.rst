@@ -594,7 +594,8 @@ flop and a chain of odd length returns its input inverted.
        placement
    * - top chain j (0 to 7)
      - ``clk``
-     - part of the top's own ``clk`` flops, then lane chain j of every lane
+     - lane chain j of every lane from lane 0 to lane 7, then part of the
+       top's own ``clk`` flops
    * - chain 8
      - ``pm_clk``
      - the top's ``pm_clk`` flops

@@ -176,8 +176,9 @@ proc keep_stages_together {flops} {
 
 # ORDER BY LOCATION
 # The clk flops are cut by y into two bands a chain in equal counts. Each
-# chain runs east along its first band and back west along its second, so it
-# starts by the west ports and ends by lane 0, whose scan inputs it feeds.
+# chain runs east along its first band and back west along its second. It
+# takes over from lane 7's scan_out path where that path reaches the west
+# port register, and returns to that register.
 set ports [concat $heads $tails]
 set located {}
 foreach inst $core_flops {
@@ -211,9 +212,11 @@ lappend segments [keep_stages_together \
   [lmap flop [lsort -integer -index 1 $manager_located] {lindex $flop 0}]]
 
 # STITCH
-# The head register's output keeps its old loads, the path into lane 0's
-# scan input or the scan_out[8] port, but now takes them from the last flop
-# of its segment.
+# A clk chain keeps the lane scan pins as the RTL has them: the scan_in port
+# register feeds lane 0, and lanes 0 to 7 follow one another. The top's flops
+# are appended after lane 7, between its scan_out path and the scan_out port
+# register. Chain 8 has no lanes, so its head register's loads, the path into
+# the scan_out[8] port, move to the last flop of its segment.
 proc connect_scan_input {flop net} {
   set input [$flop findITerm SI]
   $input disconnect
@@ -233,31 +236,37 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set head [lindex $heads $chain]
   set segment [lindex $segments $chain]
   connect_scan_input $head [data_net $head [list port "scan_in\[$chain\]"]]
-  set head_net [output_net $head]
-  set old_loads [lmap iterm [$head_net getITerms] {
-    if {[$iterm isInputSignal]} { set iterm } else { continue }
-  }]
-
-  set link $head_net
   set position 0
   puts $order_file "$chain $position [$head getName]"
-  foreach flop $segment {
-    connect_scan_input $flop $link
-    set link [output_net $flop]
-    puts $order_file "$chain [incr position] [$flop getName]"
-  }
-  foreach load $old_loads {
-    $load disconnect
-    $load connect $link
-  }
 
   if {$chain < $core_chains} {
     foreach lane {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7} {
       puts $order_file "$chain [incr position] $lane/scan_in\[$chain\] $lane/scan_out\[$chain\]"
     }
     set tail [lindex $tails $chain]
-    connect_scan_input $tail [data_net $tail [list pin u_lane7 "scan_out\[$chain\]"]]
+    set link [data_net $tail [list pin u_lane7 "scan_out\[$chain\]"]]
+    foreach flop $segment {
+      connect_scan_input $flop $link
+      set link [output_net $flop]
+      puts $order_file "$chain [incr position] [$flop getName]"
+    }
+    connect_scan_input $tail $link
     puts $order_file "$chain [incr position] [$tail getName]"
+  } else {
+    set head_net [output_net $head]
+    set old_loads [lmap iterm [$head_net getITerms] {
+      if {[$iterm isInputSignal]} { set iterm } else { continue }
+    }]
+    set link $head_net
+    foreach flop $segment {
+      connect_scan_input $flop $link
+      set link [output_net $flop]
+      puts $order_file "$chain [incr position] [$flop getName]"
+    }
+    foreach load $old_loads {
+      $load disconnect
+      $load connect $link
+    }
   }
   puts "scan stitch: chain $chain of [expr {[llength $segment] + 1 + ($chain < $core_chains)}] top flops"
 }
@@ -300,10 +309,11 @@ while {$changed} {
 puts "scan stitch: $removed scan_en buffers that drove nothing removed"
 
 # CHECK
-# Each chain is walked again by connectivity from its head register: every
-# QN must feed exactly the next flop's SI, every flop must be on the chain's
-# clock, no SI may stay on the scan_en tree and no segment may end on a
-# synchronizer's first stage.
+# Each segment is walked again by connectivity: every QN must feed exactly
+# the next flop's SI, every flop must be on the chain's clock, no SI may stay
+# on the scan_en tree and no segment may end on a synchronizer's first stage.
+# A clk segment starts at the flop whose SI takes lane 7's path and ends at
+# the scan_out port register. Chain 8's starts at its head register.
 set faults {}
 foreach net $tree_nets {
   foreach iterm [$net getITerms] {
@@ -319,33 +329,57 @@ foreach inst $core_flops {
 foreach inst $manager_flops {
   dict set flop_clock $inst pm_clk
 }
+proc next_flops {flop} {
+  set next {}
+  foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend next [$iterm getInst]
+    }
+  }
+  return $next
+}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set chain_clock [expr {$chain < $core_chains ? "clk" : "pm_clk"}]
-  set flop [lindex $heads $chain]
-  set walked 0
-  while {1} {
-    set next {}
-    foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-        lappend next [$iterm getInst]
-      }
+  set segment [lindex $segments $chain]
+  if {$chain < $core_chains} {
+    set head [lindex $heads $chain]
+    if {[llength [next_flops $head]] != 0} {
+      lappend faults "chain $chain: [$head getName] feeds a scan input, not lane 0 alone"
     }
+    set flop [lindex $segment 0]
+    set walked 1
+    set last [lindex $tails $chain]
+  } else {
+    set flop [lindex $heads $chain]
+    set walked 0
+    set last ""
+  }
+  while {1} {
+    if {![dict exists $flop_clock $flop] || [dict get $flop_clock $flop] ne $chain_clock} {
+      lappend faults "chain $chain: [$flop getName] is on another clock"
+    }
+    set next [next_flops $flop]
     if {[llength $next] == 0} break
     if {[llength $next] > 1} {
       lappend faults "chain $chain: [$flop getName] feeds [llength $next] scan inputs"
       break
     }
-    set flop [lindex $next 0]
-    if {![dict exists $flop_clock $flop] || [dict get $flop_clock $flop] ne $chain_clock} {
-      lappend faults "chain $chain: [$flop getName] is on another clock"
+    if {[lindex $next 0] eq $last} {
+      set flop $last
+      break
     }
+    set flop [lindex $next 0]
     incr walked
   }
-  if {$walked != [llength [lindex $segments $chain]]} {
-    lappend faults "chain $chain: $walked flops walked, [llength [lindex $segments $chain]] stitched"
+  if {$walked != [llength $segment]} {
+    lappend faults "chain $chain: $walked flops walked, [llength $segment] stitched"
   }
-  if {[string match *.meta* [$flop getName]]} {
-    lappend faults "chain $chain: its top segment ends on the first stage [$flop getName]"
+  if {$last ne "" && $flop ne $last} {
+    lappend faults "chain $chain: the segment ends on [$flop getName], not on the scan_out port register"
+  }
+  set segment_end [lindex $segment end]
+  if {[string match *.meta* [$segment_end getName]]} {
+    lappend faults "chain $chain: its top segment ends on the first stage [$segment_end getName]"
   }
 }
 if {[llength $faults]} {
@@ -353,8 +387,8 @@ if {[llength $faults]} {
 }
 
 # LEGALIZATION AND REPAIR
-# The QN nets have gained an SI load each, and every chain returns to lane 0
-# over a long wire.
+# The QN nets have gained an SI load each, and every chain returns to the
+# west port registers over a long wire.
 estimate_parasitics -placement
 repair_design
 detailed_placement
