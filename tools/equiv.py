@@ -14,7 +14,7 @@ LEVELS = {
     # Two clocks: eqcheck then checks no glitches or crossings, which the crossing
     # check of sign-off covers.
     "pld_top": {"clocks": ["clk", "pm_clk"], "constants": {"scan_en": 0, "scan_mode": 0}, "control_rule": "off",
-                "scan_outputs": ["scan_out"], "box_scan_inputs": {"pld_lane": ("scan_in", 8)}},
+                "scan_outputs": ["scan_out"]},
 }
 
 
@@ -36,20 +36,6 @@ def drop_output(path, port):
     else:
         text = declaration.sub(r"\1wire\2", text, count=1)
     path.write_text(text)
-
-
-def tie_box_input(path, master, pin, width):
-    # Outside test mode every lane's scan_en is 0 (asserted by the probe
-    # testbench), so a lane never captures its scan_in. The stitch drives it
-    # from the top's chains where the RTL drives it from the scan port
-    # register, so both copies tie it to 0 and it is compared nowhere.
-    text = path.read_text()
-    pattern = re.compile(r"(\b" + master + r"\s+\\?\S+\s*\((?:(?!\);).)*?\." + pin + r"\s*\()(\{[^}]*\}|[^()]*)(\))", re.S)
-    text, count = pattern.subn(lambda match: f"{match.group(1)}{width}'h0{match.group(3)}", text)
-    if count == 0:
-        sys.exit(f"equiv: {path.name} has no {master} instance with a {pin} connection")
-    path.write_text(text)
-    return count
 
 
 def main():
@@ -81,11 +67,6 @@ def main():
         drop_output(inputs / "ref.v", port)
         drop_output(inputs / "net.v", port)
         print(f"{args.level}: {port} not compared, as the RTL ties it low and the chains drive it")
-    for master, (pin, width) in settings.get("box_scan_inputs", {}).items():
-        tied = [tie_box_input(inputs / name, master, pin, width) for name in ("ref.v", "net.v")]
-        if tied[0] != tied[1]:
-            sys.exit(f"equiv: {master}/{pin} tied on {tied[0]} instances of the reference and {tied[1]} of the netlist")
-        print(f"{args.level}: {pin} of {tied[0]} {master} instances not compared, as only test mode reads it")
 
     libs = ", ".join(f"'{lib}'" for lib in args.libs.split())
     constants = ", ".join(f"{name}: {value}" for name, value in settings["constants"].items())
