@@ -182,3 +182,12 @@ typical view only, so every slack that crosses a macro is an estimate.
      - 0 router, 18 V4 spacing markers in the deck
      - 867.456 x 394.560 um die
 
+   * - Top routing, fourth run
+     - 0838842
+     - detailed route, ECO and GDS
+     - +6.1 extracted
+     - 0
+     - +25.7 at SS, +6.2 at FF
+     - 0
+     - 0 router
+     - 70,961 cells after the ECO stage

@@ -37,7 +37,7 @@ equiv and rtl, macros
   lane 0's ``scan_in`` comes from the last of them and not from the scan
   port register as in the RTL. Only test mode reads it. The configuration
   cannot list an instance pin as inserted, so the items stand in
-  ``signoff/pending``. eqcheck proves the final netlist equal to the RTL
+  ``signoff/pending``. The equivalence check proves the final netlist equal to the RTL
   with that pin tied to 0 in both copies. A stitch that appends the top's
   flops after lane 7 would leave the lane pins as in the RTL, and is the
   fix for the next layout.
@@ -58,7 +58,7 @@ gatesim, power and ir
   netlist the runs first stop at time 0 on the lanes' own assertions,
   which see their random start before the core reset reaches them. The
   power and drop checks need the workload on the final netlist and were
-  not measured. eqcheck proves both netlists equal to the RTL, and the
+  not measured. The equivalence check proves both netlists equal to the RTL, and the
   four-state simulations of the final netlists pass: the reset check, the
   isolation check with the routed lanes (decode correct on every lane
   after power returns) and the probe testbench. The sign-off testbench
