@@ -19,3 +19,24 @@ pld_lane,setup_slack_ns,0.017017
 pld_lane,synth_cells,39743
 pld_lane,timed_endpoints,31956
 pld_lane,wire_length_um,397446
+pld_top,bench_decode_width,2
+pld_top,bench_engine_postings_per_kcycle,15856
+pld_top,bench_idle_cycles,2400
+pld_top,bench_idle_from_ns,1023.59
+pld_top,bench_idle_to_ns,2737.19
+pld_top,bench_skip_cycles,17
+pld_top,bench_workload_from_ns,1145.68
+pld_top,bench_workload_to_ns,4001.68
+pld_top,cell_area_um2,8966.34
+pld_top,core_area_um2,85041.3
+pld_top,die_area_um2,342263
+pld_top,engine_rate_per_width,7928
+pld_top,excepted_endpoints,174
+pld_top,exceptions,15
+pld_top,hold_slack_ns,0.008703
+pld_top,max_delays_ns,0.714
+pld_top,period_ns,0.714
+pld_top,setup_slack_ns,0.005752
+pld_top,synth_cells,34252
+pld_top,timed_endpoints,77837
+pld_top,wire_length_um,1.33316e+06

@@ -46,7 +46,7 @@ foreach place $lane_places {
   define_pdn_grid -name grid_$name -macro -instances $name -grid_over_boundary \
     -voltage_domains CORE
   add_pdn_stripe -grid grid_$name -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 1.0 -nets {VDD_DEC VSS}
-  add_pdn_stripe -grid grid_$name -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0 -nets {VDD_DEC VSS}
+  add_pdn_stripe -grid grid_$name -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0 -nets {VDD_DEC VSS}
   add_pdn_stripe -grid grid_$name -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset $m9_offset -nets {VDD_DEC VSS}
   add_pdn_connect -grid grid_$name -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid grid_$name -layers {M7 M8}
@@ -99,9 +99,11 @@ proc bridge {net_name layer_name max_gap} {
 }
 
 # CHANNELS
-# The spine grid covers the core, so it also draws VDD on M8 in the channels
-# between the lanes, where the VDD_DEC bridges below must run. Those VDD
-# pieces feed no cell and go, with their vias.
+# The spine grid covers the core, so it also draws VDD and VSS on M8 in the
+# channels between the lanes, where the lanes' bridges below must run. Those
+# pieces feed no cell and go, with their vias. A VSS piece left there would
+# overlap the lanes' VSS bridge into a wire wider than M8 allows, or short
+# to their VDD_DEC bridge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set m8 [[$block getTech] findLayer M8]
@@ -110,7 +112,7 @@ set removed 0
 for {set k 0} {$k < [llength $column_spans] - 1} {incr k} {
   set channel_x0 [expr {round([lindex $column_spans $k 1] * $dbu)}]
   set channel_x1 [expr {round([lindex $column_spans [expr {$k + 1}] 0] * $dbu)}]
-  foreach swire [[$block findNet VDD] getSWires] {
+  foreach swire [concat [[$block findNet VDD] getSWires] [[$block findNet VSS] getSWires]] {
     set doomed {}
     foreach box [$swire getWires] {
       set on_m8 [expr {[$box isVia] ? ([$box getBlockVia] ne "NULL" && ([[$box getBlockVia] getTopLayer] eq $m8
@@ -126,7 +128,7 @@ for {set k 0} {$k < [llength $column_spans] - 1} {incr k} {
     }
   }
 }
-puts "VDD shapes on M8 removed from the channels: $removed"
+puts "VDD and VSS shapes on M8 removed from the channels: $removed"
 
 puts "VSS bridges on M9: [bridge VSS M9 20.0]"
 foreach net {VDD_DEC VSS} {
