@@ -26,6 +26,15 @@ proc driver_of {net} {
   return NULL
 }
 
+proc driver_of_inst_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
 proc input_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
@@ -92,6 +101,99 @@ foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_c
 }
 puts "eco: $moved hold chains moved"
 
+# PORT BUFFERS
+# Setup repair at global routing can take out an input port's buffer and
+# leave the port on a gate, which sign-off's electrical check rejects. Where
+# that gate feeds a hold chain, the chain's first buffer moves in front of
+# the gate, so both corners keep their delay. Other such ports get a new
+# buffer at their first load, in that load's region.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set new_cells {}
+set moved_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getName] in {clk pm_clk}} continue
+  set loads {}
+  set bare {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend loads $iterm
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend bare $iterm
+    }
+  }
+  if {[llength $bare] == 0} continue
+
+  if {[llength $loads] == 1} {
+    set gate [[lindex $loads 0] getInst]
+    set gate_output [driver_of_inst_output $gate]
+    set sinks [expr {$gate_output eq "NULL" ? {} : [lmap iterm [$gate_output getITerms] {
+      if {[$iterm isInputSignal]} { set iterm } else { continue }
+    }]}]
+    if {[llength $sinks] == 1 && [string match hold* [[[lindex $sinks 0] getInst] getName]]} {
+      set buffer [[lindex $sinks 0] getInst]
+      set buffer_output [[$buffer findITerm Y] getNet]
+      foreach iterm [$buffer_output getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $gate_output
+        }
+      }
+      set buffer_input [$buffer findITerm A]
+      $buffer_input disconnect
+      $buffer_input connect $net
+      set gate_input [lindex $loads 0]
+      $gate_input disconnect
+      $gate_input connect $buffer_output
+      lappend touched $net $gate_output $buffer_output
+      incr moved_buffers
+      puts "eco: port [$bterm getName] takes hold buffer [$buffer getName] from behind [$gate getName]"
+      continue
+    }
+  }
+
+  set index [llength $new_cells]
+  set inst [odb::dbInst_create $block $buffer_master "eco_port_buffer_$index"]
+  set load_net [odb::dbNet_create $block "eco_port_net_$index"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $load_net
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $load_net
+  set first [[lindex $bare 0] getInst]
+  set box [$first getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  if {[$first getGroup] ne "NULL"} {
+    [$first getGroup] addInst $inst
+  }
+  lappend new_cells $inst
+  lappend touched $net $load_net
+  puts "eco: port [$bterm getName] buffered in front of [llength $loads] loads"
+}
+puts "eco: $moved_buffers hold buffers moved in front of their port's gate, [llength $new_cells] port buffers added"
+
+# The new cells are legalized with every other cell held, then fill is
+# placed again.
+if {[llength $new_cells] > 0} {
+  remove_fillers
+  set held {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $new_cells && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  filler_placement FILLER*
+  check_placement -verbose
+}
+
 # ROUTING
 # Only the touched nets lose their wires and are routed again.
 global_route -start_incremental
@@ -151,4 +253,6 @@ puts $summary "antenna_violations [check_antennas -report_file $stage_dir/antenn
 puts $summary "parasitics extracted"
 puts $summary "port_clock_faults [llength $port_faults]"
 puts $summary "hold_chains_moved $moved"
+puts $summary "port_buffers_moved $moved_buffers"
+puts $summary "port_buffers_added [llength $new_cells]"
 close $summary
