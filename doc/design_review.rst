@@ -7,7 +7,9 @@ Every fault below is fixed in the plan. DR-1 to DR-15 and E1 to E5 are
 serious because they corrupt data, deadlock the engine, switch off running
 lanes or miss a target. The others are minor. F1 to F5 come from the same
 check of the lane's new outline (212.544 x 146.880 um), which the routing
-runs called for (run records "Lane route 2" and "Lane route 3").
+runs called for (run records "Lane route 2" and "Lane route 3"). G1 comes
+from the same check of the change to the top grid that the first measured
+drop called for.
 
 Bench runs are named by the plusargs of the top-level testbench. A cell
 marked planned names a run or script that does not exist yet, or a check
@@ -301,4 +303,17 @@ that runs only once the layout is routed.
        stream reads the DEF in the cell layouts' database unit and stops
        on layouts of different units.
      - lane sign-off grid and lvs
-
+   * - G1
+     - The first measured drop of the top read 2.09% on VSS and 1.91% on
+       VDD_DEC against the top's 2.0%. A lane draws 80 mW at peak, where
+       the estimate before layout had taken 51 mW, and its current reaches
+       the bumps through M8 and M9 straps that cover a fifth of each layer
+       for each net.
+     - serious
+     - The lanes' M8 straps are 2.0 um wide on a 6 um pitch in place of
+       1.6 um on 8 um, and the spine grid's M8 pieces leave the channels,
+       where they overlapped the lanes' bridges. M9 keeps the spine's
+       pitch, so the VSS straps still join across the lane-spine edges. The
+       estimate with the measured powers reads 1.49% and 1.48%.
+     - sign-off ir at the top, run records "Top grid, first measured drop
+       and the lanes' M8 straps" and "Top sign-off, second whole run"

@@ -542,12 +542,18 @@ gives 130 bumps, with at least 7.4 µm of clearance in x and 14.3 µm in y.
      - 34 (17 columns, 2 rows)
      - 17 VDD, 17 VSS
 
-Each VDD_DEC bump carries 10 to 16 mA at peak.
+A lane draws 80 mW at the peak workload (sign-off's power of the lane,
+SRAMs at the figures above), so each VDD_DEC bump carries about 19 mA.
 
 * M9 runs vertically and is cut at every lane-spine edge. M8 runs
   horizontally within each region.
-* Over the lanes both layers are wide and dense, carry VDD_DEC and VSS, and
-  reach the lanes' M6 pins through via arrays.
+* Over the lanes both layers carry VDD_DEC and VSS and reach the lanes' M6
+  pins through M7 and via arrays. M8 is 2.0 µm wide (the layer's widest)
+  on a 6 µm pitch for each pair, with the 1.0 µm spacing that wires so wide
+  need. M9 is 1.6 µm wide on an 8 µm pitch, in line with the spine's M9,
+  so that the VSS straps of both regions join across the lane-spine edges.
+* The lanes of a row are bridged on M8 across the channels, and the spine
+  grid's own M8 pieces in the channels are removed.
 * The spine has its own M1 and M2 rails and straps on VDD.
 * Sign-off feeds each net at its bump positions, at several points a bump
   across the strap under the pad.
@@ -573,7 +579,10 @@ budget is split.
 Peak power comes with every lane decoding and skipping while the fill
 writes every cycle. For IR analysis each 256x128 counts as 4 mW and each
 256x64 as 2 mW, active every cycle. A grid-only IR estimate with the real
-bump map and these currents comes before the first full layout of the top.
+bump map and these currents comes before the first full layout of the top,
+and after the first measured drop it is run with the measured powers to
+compare grids (run record "Top grid, first measured drop and the lanes' M8
+straps").
 
 Test
 ----

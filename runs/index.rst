@@ -191,3 +191,30 @@ typical view only, so every slack that crosses a macro is an estimate.
      - 0
      - 0 router
      - 70,961 cells after the ECO stage
+   * - Top gate-level simulation: the testbench's driven inputs
+     - c2d69d3
+     - sign-off gate-level check, 20 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - testbench change only
+   * - Top grid, first measured drop and the lanes' M8 straps
+     - bc62be0
+     - drop measured, grid rebuilt and routed
+     - +6.4 extracted
+     - 0
+     - +26.2 at SS, +6.6 at FF
+     - 0
+     - 0 router
+     - 65,140 cells after the ECO stage
+   * - Top sign-off, second whole run
+     - bc62be0, ECO 1084bc2
+     - sign-off (open, see the record)
+     - flow +6.4, flat +8.3
+     - 0
+     - flow +6.6 at FF, flat +6.5
+     - 0
+     - 0 router, deck passes
+     - drop VDD_DEC 1.44%, VSS 1.68%

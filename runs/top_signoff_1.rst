@@ -123,3 +123,11 @@ Not done or not checked
   of the drops per rail (``make check-ir``) cannot run, and the grid-only
   estimate stands in.
 - The SRAM views are typical only, so slack through a macro is an estimate.
+
+Later finding
+-------------
+
+The gate-level failures were the testbench's, not the command's: the
+simulator computed the netlist's query-lane decode from the bench's
+virtual interface only at time 0. Run record "Top gate-level simulation:
+the testbench's driven inputs" gives the trace and the fix.

@@ -11,12 +11,12 @@ switched rail VDD_DEC and enter the top through AND clamps.
 
 ![Routed top: eight lanes around the spine](doc/pld_top_routed.png)
 
-The picture is the routed top of the run record "Top routing, third run"
-(lanes as hardened blocks, the spine's signal wires on M2 to M7), drawn by
-`make doc-pictures`.
+The picture is the final top of the run record "Top sign-off, second whole
+run", after its ECO stage (lanes as hardened blocks, the spine's signal
+wires on M2 to M7), drawn by `make doc-pictures`.
 
 The design is **not signed off**. Both levels are routed to GDS at full size
-at 714 ps with no router violation, and each has had a whole sign-off run.
+at 714 ps with no router violation, and each has had whole sign-off runs.
 The lane passes, and the top's open items are listed below and in
 `signoff/pending`.
 
@@ -30,17 +30,17 @@ view and is an estimate.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, lane | 714 ps | sign-off slack +17.0 ps setup, +9.3 ps hold over every mode and corner | "Lane sign-off, second whole run" (SIGNOFF PASS) |
-| core clock, top | 714 ps | sign-off slack, corners and electrical checks pass in every mode and corner; flow setup +9.5 ps, hold +29.0 ps at SS | "Top sign-off, first whole run", "Top routing, third run" |
-| hold at FF | no negative slack | lane +9.4 ps, top +9.2 ps (flow) | as above |
-| flat timing, both levels | no negative slack | setup +8.7 ps, hold +9.2 ps over every mode and corner | `make flat-timing` at 94f556f |
+| core clock, top | 714 ps | sign-off slack, corners and electrical checks pass in every mode and corner; flow setup +6.4 ps, hold +26.2 ps at SS | "Top sign-off, second whole run" (run B) |
+| hold at FF | no negative slack | lane +9.4 ps, top +6.6 ps (flow) | as above |
+| flat timing, both levels | no negative slack | setup +8.3 ps, hold +6.5 ps over every mode and corner | `make flat-timing` at bc62be0 |
 | partition utilization | 63% | 62.0% of cells and macros after routing (63.7% with taps, sign-off) | "Lane sign-off, second whole run" |
 | channels between partitions | at most 12 um | 5.76 um | `make check-floorplan` |
-| SLVT share | at most 28% of cells | lane 23.2%, top 17.4% (fill and taps left out) | `make check-vt` at 94f556f |
-| static IR drop | 3% a rail at 1.25 times peak (top 2.0%, lane 0.4% at peak) | lane 0.271% (sign-off); top VDD_DEC 1.27%, VDD 0.61% (grid-only estimate), so about 1.93% at 1.25 times peak; the top's own sign-off figure is missing | "Lane sign-off, second whole run", "Top grid, IR estimate before layout" |
-| idle standard-cell power | at most 15% of peak | 13.1% (idle 29.4 mW, peak 223.8 mW, both levels) | `make check-idle-power` at 94f556f |
+| SLVT share | at most 28% of cells | lane 23.2%, top 20.8% (fill and taps left out) | `make check-vt` at bc62be0 |
+| static IR drop | 3% a rail at 1.25 times peak (top 2.0%, lane 0.4% at peak) | lane 0.271% (sign-off); top VDD_DEC 1.44%, VSS 1.68%, VDD 1.15% at peak, read from the sign-off command's drop maps | "Lane sign-off, second whole run", "Top sign-off, second whole run" (run B) |
+| idle standard-cell power | at most 15% of peak | 13.3% (idle 29.9 mW, peak 224.4 mW, both levels) | `make check-idle-power` at bc62be0 |
 | forward skip | at most 18 cycles | 17 cycles | bench `test=skip_latency` |
 | engine rate | at least 7,200 postings per kcycle and unit of D | 7,928 (15,856 per kcycle at D = 2) | bench `test=workload` |
-| isolation | no unknown in the top with every lane output unknown, correct decode after power-up | no unknown in the top's 11,171 registers or outputs, decode correct on every lane after power returns, on the final netlists of both levels | `make xsim-isolation XSIM_STAGE=final` at 94f556f |
+| isolation | no unknown in the top with every lane output unknown, correct decode after power-up | no unknown in the top's 11,171 registers or outputs, decode correct on every lane after power returns, on the final netlists of both levels | `make xsim-isolation XSIM_STAGE=final` at bc62be0 |
 | cells | about 34,000 a lane, 25,000 in the top | lane 39,743 at D = 2, top 34,408 in synthesis | sign-off size check |
 | outline | lane utilization sets it | lane 212.544 x 146.880 um, die 867.456 x 394.560 um | plan, "Floorplan" |
 
@@ -51,31 +51,27 @@ only 7 to 9% smaller than D = 4 and the lane stays 17% over the estimate.
 
 ## Open items
 
-The lane is signed off (SIGNOFF PASS). The top's whole run (run record
-"Top sign-off, first whole run") leaves these open, each in
-`signoff/pending`:
+The lane is signed off (SIGNOFF PASS, run record "Top sign-off, second
+whole run" for its rerun on the current testbench). The top's last whole
+run (run B of that record) leaves this open, in `signoff/pending`:
 
-- The command's zero-delay two-state simulation of the top's netlists fails
-  every run: queries to lanes 1 to 3 and 5 to 6 end NOT_RESIDENT. The same
-  testbench passes all 10 runs on the final top netlist in the four-state
-  simulator (`make xsim-netbench XSIM_STAGE=final`), and eqcheck proves
-  both netlists equal to the RTL, so the rows stand as a fault of the
-  command (reasons starting with `tool:`) and that check stands in. The
-  command therefore measures neither the top's power nor its drop, and the
-  sum of drops per rail rests on the grid-only estimate.
-- The scan stitch drives lane 0's `scan_in` from the top's chains, where
-  the RTL drives it from the scan port register. Only test mode reads it,
-  and eqcheck proves the top with that pin tied in both copies, but the
-  command's equivalence and RTL checks see the difference.
-- The DRC deck finds 18 V4 spacing markers at the lower edge of the upper
-  lane row, where the top's vias to lane pins stand beside the lanes' own
-  vias. The lane's abstract keeps its edge metal but not its cuts.
-- The whole top run had not reported its routing, clock, SDC, exception,
-  levels and record checks when the session ended.
 - The mutation check catches 25 of 30 mutants at the top, against 26. The
-  five survivors change nothing at a port. Three of them are caught by the
-  probe testbench, which reads inside the design and so cannot be the
-  sign-off bench.
+  five survivors change nothing at a port: two SRAM enables stuck on give
+  idle reads that no output uses, the collector's slot 4 count register
+  reloads the value it holds, the pm_clk alive flag rises one cycle early
+  only while the request-low timer still holds, and a lane's fetch stop
+  needs an idle window that its four credits never leave. The command's
+  set-aside analysis did not run, the design being too large for it.
+
+Run B ran on the layout before the ECO stage gave 16 input ports their
+buffers back (run record "Top sign-off, second whole run"). On the layout
+after it, the command's electrical, timing, DRC, LVS, grid, routing,
+placement and macro checks were run again on their own, with the results
+that the record gives. The top's whole run had not ended when this
+version was written, so some of its checks are not yet reported there
+(see the record).
+
+The design review's row G1 covers the change to the top grid.
 
 Known weaknesses:
 
