@@ -54,7 +54,15 @@ lane at the 80.23 mW of its own run), parasitics, slack (54 of 54),
 corners (14 of 14), exceptions, constrained, clocks and sdc. It left
 mutants open (25 of 30, pending) and failed electrical on one item, which
 the ECO below answers. The drop maps that its ir check wrote give VDD_DEC
-1.44%, VSS 1.68% and VDD 1.15% at their worst nodes. RUN_B_TAIL
+1.44%, VSS 1.68% and VDD 1.15% at their worst nodes.
+
+Run B's ir, routing, levels, goals and record checks had not reported when
+the session ended, about 150 minutes into the run, with the routing check
+still working through the tiles where the router's checker had put
+markers. The session's stop ends the run, so ``--record`` wrote nothing
+from it, and ``runs/signoff.csv`` holds run A's figures. Since the layout
+changed after run A (cell area 8,558 against 8,966 um2), the record check
+of the next whole run will fail unless that run records again.
 
 ECO after run B
 ---------------
@@ -93,4 +101,7 @@ drc,lvs,grid,routing,placement,macros``)::
   PASS  lvs          7 of 7 items passed
   PASS  grid         9 of 9 items passed
   PASS  macros       7 of 7 items passed
-ECO_TAIL
+  PASS  routing      6 of 6 items passed
+
+The DRC deck on this layout had covered 445 of its 696 windows when the
+session ended, and did not report.

@@ -53,7 +53,7 @@ only 7 to 9% smaller than D = 4 and the lane stays 17% over the estimate.
 
 The lane is signed off (SIGNOFF PASS, run record "Top sign-off, second
 whole run" for its rerun on the current testbench). The top's last whole
-run (run B of that record) leaves this open, in `signoff/pending`:
+run (run B of that record) leaves these open, in `signoff/pending`:
 
 - The mutation check catches 25 of 30 mutants at the top, against 26. The
   five survivors change nothing at a port: two SRAM enables stuck on give
@@ -62,14 +62,20 @@ run (run B of that record) leaves this open, in `signoff/pending`:
   only while the request-low timer still holds, and a lane's fetch stop
   needs an idle window that its four credits never leave. The command's
   set-aside analysis did not run, the design being too large for it.
+- The drop per rail over both levels (own row `ir.per_rail`) has not been
+  checked on a finished report. By run B's drop maps it comes to about
+  2.14% on VDD_DEC and 1.44% on VDD at 1.25 times peak, against 3%.
 
 Run B ran on the layout before the ECO stage gave 16 input ports their
-buffers back (run record "Top sign-off, second whole run"). On the layout
-after it, the command's electrical, timing, DRC, LVS, grid, routing,
-placement and macro checks were run again on their own, with the results
-that the record gives. The top's whole run had not ended when this
-version was written, so some of its checks are not yet reported there
-(see the record).
+buffers back. On the final layout after it, the command's electrical,
+timing, LVS, grid, routing, placement and macro checks pass, run on their
+own. The DRC deck passed on run B's layout, and on the final layout it had
+not finished when this version was written. Run B's drop, routing, levels,
+goals and record checks had not reported either, so `runs/signoff.csv`
+still holds the figures of the run before it (run record "Top sign-off,
+second whole run"). The drop figures above are read from its drop maps,
+and the own check of the drop per rail over both levels (`make check-ir`)
+has not run on them.
 
 The design review's row G1 covers the change to the top grid.
 
