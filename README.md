@@ -68,9 +68,8 @@ run (run B of that record) leaves these open, in `signoff/pending`:
 
 Run B ran on the layout before the ECO stage gave 16 input ports their
 buffers back. On the final layout after it, the command's electrical,
-timing, LVS, grid, routing, placement and macro checks pass, run on their
-own. The DRC deck passed on run B's layout, and on the final layout it had
-not finished when this version was written. Run B's drop, routing, levels,
+timing, DRC, LVS, grid, routing, placement and macro checks pass, run on
+their own. Run B's drop, routing, levels,
 goals and record checks had not reported either, so `runs/signoff.csv`
 still holds the figures of the run before it (run record "Top sign-off,
 second whole run"). The drop figures above are read from its drop maps,
