@@ -309,12 +309,14 @@ handoff: lane-gds lane-abstract top-gds top-abstract
 # SIGN-OFF
 # Both levels from this checkout to GDS, the sign-off command on each, lane
 # first, and the project's own checks of what the command does not measure.
-# Every step runs, and the target fails if any one failed.
+# Every step runs, and the target fails if any one failed. Each run records
+# its figures in runs/signoff.csv.
+SIGNOFF_JOBS ?= 10
 .PHONY: signoff
 signoff: handoff
 	status=0; \
-	signoff run signoff/pld_lane.toml || status=1; \
-	signoff run signoff/pld_top.toml || status=1; \
+	signoff run signoff/pld_lane.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/pld_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	for target in check-floorplan check-slack check-vt equiv xsim xsim-netbench scan-shift check-clocks flat-timing \
 	  check-ir check-idle-power; do \
 	  $(MAKE) $$target EQUIV_STAGE=final XSIM_STAGE=final SCAN_SHIFT_STAGE=final || status=1; \

@@ -88,13 +88,14 @@ flat-timing:
 	  --report $(FLAT_CHECK_DIR)/flat_timing.txt
 
 # DROP PER RAIL
-# The drops of both levels add on a rail: the lanes' VDD is the top's VDD_DEC.
+# The drops of both levels add on a rail: the lanes' VDD is the top's VDD_DEC,
+# and the lanes' VSS is the top's VSS, whose drop takes from every supply.
 # The figures come from each level's last sign-off run, whole or with
 # --only ir, and the sum at 1.25 times the peak workload's power must stay
 # within 3%.
 CHECK_TOP_SIGNOFF ?= $(BUILD)/signoff/pld_top/report.json
 CHECK_LANE_SIGNOFF ?= $(BUILD)/signoff/pld_lane/report.json
-IR_RAILS := VDD=pld_top:VDD VDD_DEC=pld_top:VDD_DEC+pld_lane:VDD
+IR_RAILS := VDD=pld_top:VDD VDD_DEC=pld_top:VDD_DEC+pld_lane:VDD VSS=pld_top:VSS+pld_lane:VSS
 check-ir:
 	@python3 scripts/check_ir.py --report pld_top=$(CHECK_TOP_SIGNOFF) --report pld_lane=$(CHECK_LANE_SIGNOFF) \
 	  $(IR_RAILS:%=--rail %) --scale 1.25 --limit-pct 3.0 --out $(CHECKS)/ir/drop_per_rail.txt

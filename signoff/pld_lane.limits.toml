@@ -31,3 +31,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+# OUTLINE
+# Fixed at RTL freeze: 212.544 x 146.880 um, the outline at which the lane's
+# cells and macros fill 63% of its core.
+[[goal]]
+figure = "die_area_um2"
+max = 31219

@@ -94,3 +94,10 @@ min = 7200
 [[goal]]
 figure = "bench_max_skip_cycles"
 max = 18
+
+# OUTLINE
+# Fixed at RTL freeze: 867.456 x 394.560 um (about 2.2:1), two rows of four
+# lanes at their frozen outline around the spine, 5.76 um channels between lanes.
+[[goal]]
+figure = "die_area_um2"
+max = 342264
