@@ -56,13 +56,16 @@ module pld_dispatch
   always_ff @(posedge clk) begin
     if (rst) begin
       port_valid <= 1'b0;
-      port_data <= '0;
-      port_select <= '0;
     end else begin
       port_valid <= qry_valid && ready_q;
-      port_data <= qry_data;
-      port_select <= 8'd1 << qry_data[58:56];
     end
+  end
+
+  // The query is read only behind port_valid, so its register takes no
+  // reset, which keeps the reset off every qry_data input path.
+  always_ff @(posedge clk) begin
+    port_data <= qry_data;
+    port_select <= 8'd1 << qry_data[58:56];
   end
 
   assign qry_ready = ready_q;

@@ -59,13 +59,16 @@ module pld_fill
   always_ff @(posedge clk) begin
     if (rst) begin
       port_valid <= 1'b0;
-      port_data <= '0;
-      port_last <= 1'b0;
     end else begin
       port_valid <= fill_tvalid && ready_q;
-      port_data <= fill_tdata;
-      port_last <= fill_tlast;
     end
+  end
+
+  // The beat is read only behind port_valid, so its register takes no reset,
+  // which keeps the reset off every fill_tdata input path.
+  always_ff @(posedge clk) begin
+    port_data <= fill_tdata;
+    port_last <= fill_tlast;
   end
 
   assign fill_tready = ready_q;
