@@ -318,7 +318,7 @@ signoff: handoff
 	signoff run signoff/pld_lane.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	signoff run signoff/pld_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	for target in check-floorplan check-slack check-vt equiv xsim xsim-netbench scan-shift check-clocks flat-timing \
-	  check-ir check-idle-power; do \
+	  check-ir check-idle-power check-upf; do \
 	  $(MAKE) $$target EQUIV_STAGE=final XSIM_STAGE=final SCAN_SHIFT_STAGE=final || status=1; \
 	done; \
 	exit $$status

@@ -151,3 +151,45 @@ check-idle-power:
 	$(call power_run,idle,$(IDLE_RUN),$(IDLE_WINDOW))
 	@python3 scripts/check_idle_power.py compare --peak $(POWER_CHECK_DIR)/summary_peak.txt \
 	  --idle $(POWER_CHECK_DIR)/summary_idle.txt --limit-pct $(IDLE_LIMIT_PCT) --out $(POWER_CHECK_DIR)/idle_power.txt
+
+# POWER INTENT
+# Each level's UPF against its final netlist. Every object that a UPF names
+# must be there, and at the top every output pin of every lane must reach
+# the spine through the clamp cell that the UPF names for it and nothing
+# else, with the clamp opened by its strategy's isolation signal through
+# buffers or pairs of inverters only. Each isolation signal must depend on the sequencer's clamp
+# enable and on scan_mode.
+UPF_CHECK_DIR := $(CHECKS)/upf
+CHECK_LANE_UPF ?= upf/pld_lane.upf
+CHECK_TOP_UPF ?= upf/pld_top.upf
+CHECK_UPF_LANE_LEF ?= $(TOP_LANE_LEF)
+UPF_ISOLATION_SOURCES := scan_mode u_power_seq.clamp_enable_q
+.PHONY: check-upf check-upf-lane check-upf-top
+
+# $(1) level, $(2) UPF, $(3) netlist, $(4) macro LEFs, $(5) sources of the
+# isolation signals
+define upf_check
+	@mkdir -p $(UPF_CHECK_DIR)
+	@echo "check: $(2) on $(3)"
+	@UPF_FILE=$(2) UPF_DESIGN=$(1) UPF_NETLIST=$(3) UPF_MACRO_LEFS="$(4)" UPF_LIBS="$(LIBS_slow)" \
+	UPF_ISOLATION_SOURCES="$(5)" UPF_OUT=$(UPF_CHECK_DIR) \
+	$(PNR_RUN) -log $(UPF_CHECK_DIR)/$(1).log upf/check_upf.tcl > /dev/null; status=$$?; \
+	if [ -f $(UPF_CHECK_DIR)/$(1).txt ]; then \
+	  grep '^FAIL' $(UPF_CHECK_DIR)/$(1).txt | head -n 20; tail -n 1 $(UPF_CHECK_DIR)/$(1).txt; \
+	else \
+	  tail -n 20 $(UPF_CHECK_DIR)/$(1).log; echo "check: the $(1) power intent check wrote no report"; status=1; \
+	fi; \
+	exit $$status
+endef
+
+check-upf: check-upf-lane check-upf-top
+
+check-upf-lane:
+	@$(call check_inputs,$(CHECK_LANE_UPF) $(CHECK_LANE_NETLIST))
+	@rm -f $(UPF_CHECK_DIR)/pld_lane.txt
+	$(call upf_check,pld_lane,$(CHECK_LANE_UPF),$(CHECK_LANE_NETLIST),$(MACRO_LEFS),)
+
+check-upf-top:
+	@$(call check_inputs,$(CHECK_TOP_UPF) $(CHECK_TOP_NETLIST) $(CHECK_UPF_LANE_LEF))
+	@rm -f $(UPF_CHECK_DIR)/pld_top.txt
+	$(call upf_check,pld_top,$(CHECK_TOP_UPF),$(CHECK_TOP_NETLIST),$(CHECK_UPF_LANE_LEF),$(UPF_ISOLATION_SOURCES))
