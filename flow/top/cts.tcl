@@ -14,28 +14,19 @@ set_max_fanout $place_max_fanout [current_design]
 set_wire_rc -clock -layer M5
 
 # TRUNK
-# clk enters at the middle of the west edge and runs along the spine's
-# centre line to its middle through buffers at most 100 um apart. The tree is
-# then built from the last one, so every branch starts from the middle.
+# clk enters at the north edge and comes down the channel between the two
+# middle columns, where no cell can stand. A buffer where it meets the
+# spine's rows drives the tree, which therefore starts at the spine's middle.
 set trunk_buffer BUFx12_ASAP7_75t_L
-set trunk_step_um 100.0
 lassign $row_area row_x0 row_y0 row_x1 row_y1
 set clock_box [[$block findBTerm clk] getBBox]
-set trunk_x [expr {[$clock_box xMax] / double($dbu)}]
-set trunk_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2.0 / $dbu}]
-set middle_x [expr {($row_x0 + $row_x1) / 2.0}]
-set trunk_stages [expr {int(ceil(($middle_x - $trunk_x) / $trunk_step_um))}]
-set trunk_net [get_nets clk]
-set trunk_cells {}
-for {set stage 1} {$stage <= $trunk_stages} {incr stage} {
-  set x [expr {$trunk_x + ($middle_x - $trunk_x) * $stage / $trunk_stages}]
-  set cell [insert_buffer -net $trunk_net -buffer_cell $trunk_buffer -location [list $x $trunk_y] \
-    -buffer_name clock_trunk_$stage -net_name clock_trunk]
-  lappend trunk_cells $cell
-  set trunk_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-  puts [format "clock trunk: stage %d at x %.1f um" $stage $x]
-}
-set spine_net $trunk_net
+set entry_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0 / $dbu}]
+set entry_y [expr {$row_y1 - 1.0}]
+set entry_cell [insert_buffer -net [get_nets clk] -buffer_cell $trunk_buffer -location [list $entry_x $entry_y] \
+  -buffer_name clock_entry -net_name clock_entry]
+set trunk_cells [list $entry_cell]
+set spine_net [get_nets -of_objects [get_pins -of_objects $entry_cell -filter "direction == output"]]
+puts [format "clock entry: buffer at x %.1f y %.1f um" $entry_x $entry_y]
 
 # PM_CLK
 # Its eight flops stand by the west ports. One buffer at their centre gives
@@ -54,31 +45,37 @@ set manager_cell [insert_buffer -net [get_nets pm_clk] -buffer_cell BUFx4_ASAP7_
   -buffer_name pm_clock_root -net_name pm_clock_root]
 set manager_net [get_nets -of_objects [get_pins -of_objects $manager_cell -filter "direction == output"]]
 
-# LANE CLOCK PINS
-# A gate alone drives its lane's clock pin over up to 80 um and gave edges of
-# up to 313 ps at SS against the pin's 320 ps limit. A buffer by each pin
-# keeps the edge sharp, and the tree counts its delay with the gate's.
-# The gates themselves stand with their relay, up to 110 um from the pin,
-# and the single-strength gate from synthesis gave a 375 ps edge into that
-# buffer at SS. Each is taken to four times that strength, since every
-# picosecond between gate and pin is tapped early off the tree and comes off
-# the enable's margin at the gate.
+# LANE CLOCK GATES
+# Each gate stands by its lane's clock pin and drives the pin alone. At its
+# relay it stood up to 134 um from the pin, and with a buffer at the pin the
+# path from the gate's clock to the lane took 120 ps at SS, which every top
+# register then waited for as well. The enable, which comes from the relay,
+# has a whole cycle for that distance. The single-strength gate from
+# synthesis is taken to four times its strength for the edge at the pin.
 set gate_cell ICGx4_ASAP7_75t_R
-set lane_buffers {}
+set lane_gates {}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   replace_cell $cell $gate_cell
-  set gated [get_nets -of_objects [get_pins -of_objects $cell -filter "name == GCLK"]]
-  foreach iterm [[$block findNet [get_full_name $gated]] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $dbu, $row_y0), $row_y1)}]
-    lappend lane_buffers [insert_buffer -net $gated -buffer_cell BUFx8_ASAP7_75t_L -location [list $x $y] \
-      -buffer_name lane_clock -net_name lane_clock]
+  set gate [sta::sta_to_db_inst $cell]
+  set gated [$block findNet [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "name == GCLK"]]]]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
   }
+  if {[llength $sinks] != 1 || ![[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
+    error "clock gate [$gate getName] does not drive exactly one lane clock pin"
+  }
+  set box [[lindex $sinks 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $dbu, $row_y0), $row_y1 - 1.0)}]
+  $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $gate setPlacementStatus PLACED
+  lappend lane_gates $cell
 }
-puts "clock tree: [llength $lane_buffers] lane clock buffers"
-set_dont_touch [concat $trunk_cells $manager_cell $lane_buffers]
+puts "clock tree: [llength $lane_gates] lane clock gates moved to their lanes' clock pins"
+set_dont_touch [concat $trunk_cells $manager_cell]
 detailed_placement
 
 # TREE

@@ -39,6 +39,20 @@ foreach place $lane_places {
   place_inst -name $name -location [list $x $y] -orientation $orient -status FIRM
 }
 
+# ISOLATION CLAMPS
+# Every lane output reaches the spine through its clamp alone, and the UPF
+# names the clamp cells, so no repair may resize, rebuild or rename a clamp
+# or put a buffer between a lane pin and its clamp. A buffer there would
+# stand on VDD with its input floating while the lanes are off.
+set clamp_cells [get_cells u_relay*.u_clamp_*]
+if {[llength $clamp_cells] == 0} {
+  error "no clamp cell in the netlist"
+}
+set_dont_touch $clamp_cells
+set lane_outputs [get_pins -of_objects [get_cells u_lane*] -filter "direction == output"]
+set_dont_touch [get_nets -of_objects $lane_outputs]
+puts "isolation clamps: [llength $clamp_cells] cells and [llength $lane_outputs] lane output nets held"
+
 # PINS
 source $::env(TOP_PINS)
 set unplaced [lmap bterm [$block getBTerms] {

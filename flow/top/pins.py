@@ -7,6 +7,8 @@ import tomllib
 
 # TRACKS OF THE HORIZONTAL PIN LAYERS (offset, pitch, width in um)
 TRACKS = {"M2": (0.045, 0.036, 0.018), "M4": (0.012, 0.048, 0.024), "M6": (0.016, 0.064, 0.032)}
+# and of the vertical ones (offset, pitch, width in um)
+VERTICAL_TRACKS = {"M5": (0.012, 0.048, 0.024), "M7": (0.016, 0.064, 0.032)}
 
 
 def ports(netlist, top):
@@ -95,7 +97,8 @@ def main():
 
     west = group(found, settings["west"])
     east = group(found, settings["east"])
-    placed = {p[0] for _, members in west + east for p in members}
+    north = group(found, settings.get("north", []))
+    placed = {p[0] for _, members in west + east + north for p in members}
     missing = [p[0] for p in found if p[0] not in placed]
     if missing:
         raise SystemExit(f"ports on no edge: {missing[:8]}")
@@ -112,18 +115,30 @@ def main():
         east_order += sorted(per_slot[slot], key=lambda p: (p[1] != "res_valid", p[1] != "res_count", p[2]))
     east_places = spread(places, len(east_order))[::-1]
 
-    # WEST EDGE, GROUPS FROM NORTH TO SOUTH, CLOCK AT THE MIDDLE
-    west_order = [p for _, members in west for p in members if p[0] != settings["clock"]]
-    west_places = spread(places, len(west_order) + 1)[::-1]
-    middle = min(range(len(west_places)), key=lambda i: abs(west_places[i][0] - (low + high) / 2))
-    clock = [p for p in found if p[0] == settings["clock"]]
-    if clock:
-        west_order.insert(middle, clock[0])
-    else:
-        west_places.pop(middle)
+    # WEST EDGE, GROUPS FROM NORTH TO SOUTH
+    west_order = [p for _, members in west for p in members]
+    west_places = spread(places, len(west_order))[::-1]
+
+    # CLOCK ON THE NORTH EDGE
+    # The clock comes down the channel between the two middle columns, on the
+    # vertical layer's track nearest the channel's centre.
+    north_pins = [p for _, members in north for p in members]
+    columns = plan["columns"]
+    middle = len(columns) // 2
+    centre = (columns[middle - 1][1] + columns[middle][0]) / 2
+    offset, pitch, wire = VERTICAL_TRACKS[settings["north_layer"]]
+    if len(north_pins) > 1:
+        raise SystemExit(f"north edge holds one pin, not {len(north_pins)}")
 
     rows = []
     with open(args.tcl, "w") as tcl:
+        for pin in north_pins:
+            x = offset + pitch * round((centre - offset) / pitch)
+            length = settings["length_um"]
+            y = plan["die"][3] - length / 2
+            tcl.write(f"place_pin -pin_name {{{pin[0]}}} -layer {settings['north_layer']} "
+                      f"-location {{{x:.3f} {y:.3f}}} -pin_size {{{wire:.3f} {length:.3f}}}\n")
+            rows.append(("north", pin[0], settings["north_layer"], x))
         for edge, order, spots in (("west", west_order, west_places), ("east", east_order, east_places)):
             for pin, (y, layer) in zip(order, spots):
                 _, _, wire = TRACKS[layer]
@@ -134,9 +149,12 @@ def main():
                 rows.append((edge, pin[0], layer, y))
     if args.table:
         with open(args.table, "w") as table:
-            table.write("edge,pin,layer,y_um\n")
+            table.write("edge,pin,layer,position_um\n")
             for row in rows:
                 table.write(f"{row[0]},{row[1]},{row[2]},{row[3]:.3f}\n")
+    for row in rows:
+        if row[0] == "north":
+            print(f"PINS north: {row[1]} on {row[2]} at x {row[3]:.3f} um")
     for edge in ("west", "east"):
         mine = [r for r in rows if r[0] == edge]
         layers = {layer: sum(1 for r in mine if r[2] == layer) for layer in settings["layers"]}

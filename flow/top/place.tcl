@@ -24,7 +24,35 @@ if {[llength $gate_clocks] == 0} {
 set_clock_latency 0 $gate_clocks
 
 # PORT BUFFERS
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+# buffer_ports passes over inputs under case analysis, so those get a buffer
+# of their own, and the scan chain ports get theirs when the chains are
+# stitched. Every port buffer is held through the later repairs, since setup
+# repair at global routing had taken the buffers of 15 input ports out.
+set port_buffer_cell BUFx2_ASAP7_75t_R
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$bterm getName] in {clk pm_clk}
+      || [string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} continue
+  set buffer ""
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $port_buffer_cell]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "" && [$bterm getIoType] eq "INPUT"} {
+    set cell [insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer_cell \
+      -buffer_name port_buffer -net_name port_buffer_net]
+    set buffer [sta::sta_to_db_inst $cell]
+  }
+  if {$buffer eq ""} {
+    error "port [$bterm getName] has no buffer"
+  }
+  lappend port_buffers [$buffer getName]
+}
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers: [llength $port_buffers] held"
 
 # SPINE REGIONS
 # Each unit's registers are held to its stretch of the spine: the west units

@@ -127,8 +127,8 @@ proc data_net {flop target} {
     if {![string match AND* $master]} {
       error "scan stitch: [$flop getName]/D comes from $master, not from a buffer or an AND"
     }
-    # Lane 7's scan_out crosses the spine to its port register through a
-    # dozen or more repeaters, so the search goes deep.
+    # The port's path can run through a chain of repeaters, so the search
+    # goes deep.
     set found {}
     foreach input [$driver getITerms] {
       if {[$input isInputSignal] && [reaches [$input getNet] $target 64]} {
@@ -175,10 +175,12 @@ proc keep_stages_together {flops} {
 }
 
 # ORDER BY LOCATION
-# The clk flops are cut by y into two bands a chain in equal counts. Each
-# chain runs east along its first band and back west along its second. It
-# takes over from lane 7's scan_out path where that path reaches the west
-# port register, and returns to that register.
+# The clk flops are cut by y into one band a chain in equal counts, and each
+# chain runs west along its band. It takes over from lane 7's scan_out at
+# that pin's clamp, by the east relay, and ends at its scan_out port
+# register on the west edge. Taken where lane 7's path reaches that register,
+# the first flop's scan input sat at the end of a wire across the whole
+# spine, behind the clamp enable's own path out to the east relay.
 set ports [concat $heads $tails]
 set located {}
 foreach inst $core_flops {
@@ -187,19 +189,26 @@ foreach inst $core_flops {
   lappend located [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
 }
 set located [lsort -integer -index 2 $located]
-set band_count [expr {2 * $core_chains}]
-set bands {}
-set total [llength $located]
-for {set band 0} {$band < $band_count} {incr band} {
-  set first [expr {$band * $total / $band_count}]
-  set last [expr {($band + 1) * $total / $band_count - 1}]
-  set direction [expr {$band % 2 ? "-decreasing" : "-increasing"}]
-  lappend bands [lmap flop [lsort -integer $direction -index 1 [lrange $located $first $last]] {lindex $flop 0}]
-}
 set segments {}
+set total [llength $located]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  lappend segments [keep_stages_together [concat [lindex $bands [expr {2 * $chain}]] \
-    [lindex $bands [expr {2 * $chain + 1}]]]]
+  set first [expr {$chain * $total / $core_chains}]
+  set last [expr {($chain + 1) * $total / $core_chains - 1}]
+  lappend segments [keep_stages_together [lmap flop [lsort -integer -decreasing -index 1 \
+    [lrange $located $first $last]] {lindex $flop 0}]]
+}
+
+# The clamp of a lane output is the one cell that the pin's net drives.
+proc clamp_output {lane pin} {
+  global block
+  set net [[[$block findInst $lane] findITerm $pin] getNet]
+  set loads [lmap iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { set iterm } else { continue }
+  }]
+  if {[llength $loads] != 1 || ![string match AND* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    error "scan stitch: $lane/$pin drives [llength $loads] loads, not its clamp alone"
+  }
+  return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
 }
 
 # Chain 8 holds the pm_clk flops, from west to east.
@@ -214,8 +223,8 @@ lappend segments [keep_stages_together \
 # STITCH
 # A clk chain keeps the lane scan pins as the RTL has them: the scan_in port
 # register feeds lane 0, and lanes 0 to 7 follow one another. The top's flops
-# are appended after lane 7, between its scan_out path and the scan_out port
-# register. Chain 8 has no lanes, so its head register's loads, the path into
+# are appended after lane 7's clamp, and the last of them feeds the scan_out
+# port register. Chain 8 has no lanes, so its head register's loads, the path into
 # the scan_out[8] port, move to the last flop of its segment.
 proc connect_scan_input {flop net} {
   set input [$flop findITerm SI]
@@ -244,7 +253,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       puts $order_file "$chain [incr position] $lane/scan_in\[$chain\] $lane/scan_out\[$chain\]"
     }
     set tail [lindex $tails $chain]
-    set link [data_net $tail [list pin u_lane7 "scan_out\[$chain\]"]]
+    set link [clamp_output u_lane7 "scan_out\[$chain\]"]
     foreach flop $segment {
       connect_scan_input $flop $link
       set link [output_net $flop]
@@ -312,7 +321,7 @@ puts "scan stitch: $removed scan_en buffers that drove nothing removed"
 # Each segment is walked again by connectivity: every QN must feed exactly
 # the next flop's SI, every flop must be on the chain's clock, no SI may stay
 # on the scan_en tree and no segment may end on a synchronizer's first stage.
-# A clk segment starts at the flop whose SI takes lane 7's path and ends at
+# A clk segment starts at the flop whose SI takes lane 7's clamp and ends at
 # the scan_out port register. Chain 8's starts at its head register.
 set faults {}
 foreach net $tree_nets {
@@ -387,8 +396,7 @@ if {[llength $faults]} {
 }
 
 # LEGALIZATION AND REPAIR
-# The QN nets have gained an SI load each, and every chain returns to the
-# west port registers over a long wire.
+# The QN nets have gained an SI load each.
 estimate_parasitics -placement
 repair_design
 detailed_placement
