@@ -9,7 +9,9 @@ lanes or miss a target. The others are minor. F1 to F5 come from the same
 check of the lane's new outline (212.544 x 146.880 um), which the routing
 runs called for (run records "Lane route 2" and "Lane route 3"). G1 comes
 from the same check of the change to the top grid that the first measured
-drop called for.
+drop called for. H1 to H7 come from reading the routed top's run records,
+constraints and flow, and the same check of the changes that followed,
+among them the clock's entry on the north edge.
 
 Bench runs are named by the plusargs of the top-level testbench. A cell
 marked planned names a run or script that does not exist yet, or a check
@@ -317,3 +319,81 @@ that runs only once the layout is routed.
        estimate with the measured powers reads 1.49% and 1.48%.
      - sign-off ir at the top, run records "Top grid, first measured drop
        and the lanes' M8 straps" and "Top sign-off, second whole run"
+   * - H1
+     - The top's port registers sat 884 ps behind ``clk`` at SS and 527 ps
+       at FF. No common path is credited against the port budgets'
+       reference, so the 5% derates took about 45 ps from every port path
+       at SS and added about 26 ps of hold at FF, and hold repair after the
+       tree strung 2,942 buffers. Of the insertion, 267 ps was the trunk
+       from the west pin to the spine's middle and 121 ps the wire and
+       buffer from each lane gate at its relay to its lane's clock pin.
+     - serious
+     - ``clk`` enters on the north edge in the channel between lanes 1
+       and 2, with one buffer where it meets the spine, and each lane gate
+       stands at its lane's clock pin. Insertion 660 ps at SS and 386 ps at
+       FF, 2,448 hold buffers after the tree. The chip's clock must reach
+       the new pin (integration notes, "Clocks").
+     - run record "Top clock entry, lane gates and port registers", make
+       check-clocks, sign-off clocks and slack
+   * - H2
+     - Every ``fill_tdata`` and ``qry_data`` bit passed an AND with the
+       synchronous reset before its port register. The reset synchronizer
+       was on every port path (-57.9 ps in "Top routing, third run"), and
+       hold repair strung its buffers behind the AND.
+     - serious
+     - The data and last-beat registers of both ports take no reset. Each
+       is read only behind its port's valid register, which keeps its
+       reset.
+     - every bench run, ``make xsim`` (four-state reset and isolation on
+       the final netlist), equivalence on the final netlist
+   * - H3
+     - Setup repair at global route took out the buffers of 15
+       ``fill_tdata`` ports, and ``buffer_ports`` passes over ``scan_mode``
+       under case analysis. Only the ECO stage gave them back.
+     - minor
+     - Placement adds a buffer to every input that ``buffer_ports`` passes
+       over and holds every port buffer through the later repairs. The ECO
+       stage moves and adds none on the final layout.
+     - sign-off electrical on the route stage's output, ECO stage summary
+   * - H4
+     - The own drop-per-rail check added the levels on VDD and VDD_DEC
+       only. The top's VSS drop alone was 2.09% in one run, and ground
+       drop takes from every supply.
+     - serious
+     - VSS is a rail of its own in ``make check-ir``, the top's VSS and
+       the lane's VSS added, at 1.25 times peak against 3%.
+     - ``make check-ir`` on the whole sign-off run's reports
+   * - H5
+     - Synthesis flattened the clamp modules, so the UPF named instances
+       that no netlist holds, and its isolation signal left out the
+       ``scan_mode`` term. In the routed top, 281 lane output pins fed a
+       repeater on VDD before any clamp, whose input floats while the
+       lanes are off.
+     - serious
+     - Synthesis keeps each clamp as a level of its own and writes its
+       cells under the instance's path. The floorplan holds the 1,152
+       clamp cells and the 1,136 lane output nets, so no repair buffers
+       a lane pin before its clamp. The UPF names each clamp gate and
+       each clamp's pass net (``~clamp_enable | scan_mode``).
+     - ``make check-upf`` on both levels' final netlists (seen to fail on
+       a misspelled and on a wrong clamp name)
+   * - H6
+     - Five top mutants survived the main bench (25 of 30 against 26): two
+       SRAM enables stuck on, a collector count that reloads an unchanged
+       value, the pm_clk alive flag one cycle early and a lane's fetch stop.
+     - serious
+     - The interface gives every output's value in every cycle, the rule
+       for enabling a macro and the cycle at which the pm_clk domain's
+       out-of-reset flag takes effect, and the bench checks each of them.
+     - sign-off mutants at both levels
+   * - H7
+     - With the clamps held at the lanes, setup at global route fell to
+       -136.6 ps. Each chain's first top flop took lane 7's scan_out where
+       that path reaches the west port register, 750 um from lane 7's
+       clamp, so its scan input sat behind the clamp enable's path out to
+       relay 3 and then the whole spine.
+     - serious
+     - Each chain's top segment starts at lane 7's clamp and runs west
+       along one band of the spine to its scan_out port register. Setup at
+       global route +19.0 ps.
+     - ``make scan-shift``, sign-off slack

@@ -4,7 +4,8 @@ Anthracite-PLD integration notes
 Anthracite-PLD is delivered as one hard block, ``pld_top``, for one HBM3
 channel of the accelerator. It contains eight ``pld_lane`` partitions on the
 switched rail VDD_DEC, and everything at its ports is on VDD. The outline
-is 867.456 x 394.560 µm, with every signal pin on the west and east edges.
+is 867.456 x 394.560 µm. ``clk`` enters on the north edge, and every other
+signal pin is on the west and east edges.
 ``make handoff`` collects the views below in ``build/handoff``.
 The ports and their behaviour are specified in "Anthracite-PLD interface",
 and the floorplan in "Anthracite-PLD plan".
@@ -38,7 +39,11 @@ What the integrator provides
 
 Clocks
    ``clk`` is the channel's clock at 1.4 GHz (714 ps). In shift mode it
-   carries the 10 ns scan shift clock. ``pm_clk`` is the power manager's
+   carries the 10 ns scan shift clock. Its pin is on M7 on the north edge
+   at x = 433.744 µm, in the 5.76 µm channel between lanes 1 and 2, and the
+   chip's clock tree must reach it there. The channel holds no cells, so the
+   pin's wire runs 147 µm to the block's first clock buffer, and our timing
+   drives it with a BUFx2_ASAP7_75t_R as every other port. ``pm_clk`` is the power manager's
    10 ns clock and is asynchronous to ``clk``. Our constraints allow 20 ps
    of setup and 8 ps of hold uncertainty on every clock.
 

@@ -384,13 +384,45 @@ The handshake itself is specified in "Anthracite-PLD interface", section
 Clock structure
 ---------------
 
-``clk`` enters at the middle of the west edge and runs on a trunk to the
-middle of the spine. From there a balanced tree drives the four column taps
-and the west and east port registers.
+``clk`` enters on the north edge in the channel between lanes 1 and 2
+(M7, x = 433.744 um) and comes down that channel to a buffer at the spine's
+upper row. From there a balanced tree drives the eight lane clock gates and
+every register of the top. The clock does not enter with the west ports
+because a west entry needs a trunk of 434 um to the spine's middle, and
+that trunk took 267 ps at SS before the tree began. Each lane gate stands
+at its lane's clock pin and drives it alone.
+
+.. list-table:: Insertion delay of ``clk`` at SS, late arrival, final layout
+   :header-rows: 1
+
+   * - segment
+     - west entry
+     - north entry
+   * - pin to the start of the tree
+     - 267 ps (five trunk buffers)
+     - 79 ps (the channel wire)
+   * - tree to the lane 0 clock gate
+     - 270 ps
+     - 343 ps
+   * - clock gate to the lane's clock pin
+     - 121 ps (134 um, with a buffer at the pin)
+     - 32 ps
+   * - the lane's own tree (its timing view)
+     - 252 ps
+     - 252 ps
+   * - the top's port registers
+     - 884 ps
+     - 660 ps
+
+The lanes set the tree's depth, since their registers sit a gate and a
+lane tree behind their column tap. Every other register of the top is
+balanced to the lanes' registers, as the boundary paths between relay and
+lane need. The figures are from run record "Top clock entry, lane gates and
+port registers".
 
 * The port registers are never behind a clock gate. They must lie within
   30 ps of their mean arrival, at the slow and at the fast corner.
-* Each lane's clock passes through a ``pld_clock_gate`` at its column tap,
+* Each lane's clock passes through a ``pld_clock_gate`` at its clock pin,
   so an idle lane's whole tree stops. The enable precedes the first command or
   fill write by the gate's latency. It stays on while either count of the
   lane is not zero, while a fill word or the lane's last beat is in flight,

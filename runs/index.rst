@@ -218,3 +218,12 @@ typical view only, so every slack that crosses a macro is an estimate.
      - 0
      - 0 router, deck passes
      - drop VDD_DEC 1.44%, VSS 1.68%
+   * - Top clock entry, lane gates and port registers
+     - 6db99dd
+     - detailed route, ECO and GDS
+     - +31.0 extracted
+     - 0
+     - +28.7 at SS, +9.3 at FF
+     - 0
+     - 0 router
+     - 64,786 cells after the ECO stage
