@@ -208,6 +208,29 @@ $(LANE)/place/pld_lane_placed.png: $(LANE)/place/pld_lane.odb flow/top/picture.t
 	  openroad -gui -no_init -no_splash -threads $(TOOL_THREADS) -exit flow/top/picture.tcl \
 	  > $(LANE)/place/picture.log 2>&1 || { tail -n 20 $(LANE)/place/picture.log; exit 1; }
 
+# Static drop of each net from the last sign-off run of each level, and the
+# bump map. Point IR_REPORTS_TOP and IR_REPORTS_LANE at another run's ir folder
+# to draw that run.
+IR_REPORTS_TOP ?= $(BUILD)/signoff/pld_top/ir
+IR_REPORTS_LANE ?= $(BUILD)/signoff/pld_lane/ir
+IR_PLAN ?= $(TOP)/floorplan/plan.json
+IR_BUMPS ?= $(TOP)/floorplan/bumps.csv
+IR_LANE_DEF ?= $(LANE)/final/pld_lane.def
+DROP_PICTURE := python3 scripts/drop_picture.py
+.PHONY: doc-ir
+doc-ir:
+	$(DROP_PICTURE) drop $(IR_REPORTS_TOP)/VDD.voltage.csv --net VDD --label pld_top --plan $(IR_PLAN) \
+	  --bumps $(IR_BUMPS) --out doc/ir_top_VDD.png
+	$(DROP_PICTURE) drop $(IR_REPORTS_TOP)/VDD_DEC.voltage.csv --net VDD_DEC --label pld_top --plan $(IR_PLAN) \
+	  --bumps $(IR_BUMPS) --out doc/ir_top_VDD_DEC.png
+	$(DROP_PICTURE) drop $(IR_REPORTS_TOP)/VSS.voltage.csv --net VSS --ground --label pld_top --plan $(IR_PLAN) \
+	  --bumps $(IR_BUMPS) --out doc/ir_top_VSS.png
+	$(DROP_PICTURE) drop $(IR_REPORTS_LANE)/VDD.voltage.csv --net VDD --label pld_lane --def $(IR_LANE_DEF) \
+	  --width 640 --out doc/ir_lane_VDD.png
+	$(DROP_PICTURE) drop $(IR_REPORTS_LANE)/VSS.voltage.csv --net VSS --ground --label pld_lane --def $(IR_LANE_DEF) \
+	  --width 640 --out doc/ir_lane_VSS.png
+	$(DROP_PICTURE) bumps $(IR_BUMPS) --plan $(IR_PLAN) --label pld_top --out doc/bumps_top.png
+
 # CLOCK TREE AND ROUTING OF THE LANE
 # These stages time the slow and fast corners in one session, so that repair
 # sees setup and hold together. $(1) level, $(2) stage, $(3) input database,
@@ -290,20 +313,26 @@ check-vt: $(LANE)/$(VT_STAGE)/pld_lane.v $(BUILD)/pld_top/$(VT_STAGE)/pld_top.v
 
 # HAND-OFF VIEWS
 # Each level's GDS, netlist, extracted wires, constraints, power intent,
-# abstract and timing views.
+# abstract and timing views. The kit has one extraction deck, so the SPEF of
+# every corner holds the same wires.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
 .PHONY: handoff
 handoff: lane-gds lane-abstract top-gds top-abstract
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/pld_lane $(HANDOFF)/pld_top
-	cp $(LANE)/final/pld_lane.gds $(LANE)/final/pld_lane.v $(LANE)/final/pld_lane.spef \
+	cp $(LANE)/final/pld_lane.gds $(LANE)/final/pld_lane.v \
 	  $(LANE_ABSTRACT)/pld_lane.lef $(LANE_ABSTRACT)/pld_lane_slow.lib $(LANE_ABSTRACT)/pld_lane_typical.lib \
 	  $(LANE_ABSTRACT)/pld_lane_fast.lib constraints/pld_lane_func.sdc constraints/pld_lane_shift.sdc \
 	  upf/pld_lane.upf $(HANDOFF)/pld_lane/
-	cp $(TOP)/final/pld_top.gds $(TOP)/final/pld_top.v $(TOP)/final/pld_top.spef \
+	cp $(TOP)/final/pld_top.gds $(TOP)/final/pld_top.v \
 	  constraints/pld_top_func.sdc constraints/pld_top_lanes_off.sdc constraints/pld_top_shift.sdc \
 	  constraints/pld_top_modes.tcl upf/pld_top.upf $(TOP)/abstract/pld_top.lef $(TOP)/abstract/pld_top_slow.lib \
 	  $(TOP)/abstract/pld_top_typical.lib $(TOP)/abstract/pld_top_fast.lib $(HANDOFF)/pld_top/
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(LANE)/final/pld_lane.spef $(HANDOFF)/pld_lane/pld_lane_$$corner.spef; \
+	  cp $(TOP)/final/pld_top.spef $(HANDOFF)/pld_top/pld_top_$$corner.spef; \
+	done
 	@ls -l $(HANDOFF)/pld_lane $(HANDOFF)/pld_top
 
 # SIGN-OFF
