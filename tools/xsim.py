@@ -22,9 +22,10 @@ CELL_FILES = [
     "empty.v",
 ]
 MACRO_MODELS = ["sim/fakeram_256x128.v", "sim/fakeram_256x64.v"]
-TESTBENCH = ["tb/pld_tb_bus.sv", "tb/pld_tb_pkg.sv", "tb/pld_tb.sv"]
-# The sign-off testbench on a netlist stands in for the sign-off command's
-# gate-level runs of the top, which fail in two states (see signoff/pending).
+# The sign-off testbench, with the watcher of the lanes' macro enables,
+# which the sign-off command's bench may not hold, since it binds into the
+# macro models.
+TESTBENCH = ["tb/pld_tb_bus.sv", "tb/pld_tb_pkg.sv", "tb/pld_tb.sv", "tb/pld_tb_macros.sv"]
 BENCHES = {
     "reset": ("reset_x_tb", ["tests/reset_x_tb.sv"]),
     "isolation": ("isolation_tb", ["tests/isolation_tb.sv"]),
