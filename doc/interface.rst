@@ -8,9 +8,18 @@ lane returns its postings on its own 128-bit result slot. This note gives
 what is seen at the ports of ``pld_top`` and of the ``pld_lane`` partition,
 completely enough to verify the engine from it.
 
-Every time below is in cycles of ``clk`` unless it names ``pm_clk``. A
-transfer on a valid/ready port is *accepted* at the rising edge of ``clk``
-at which both valid and ready are 1. Bit ranges are little-endian.
+Every time below is in cycles of ``clk`` unless it names ``pm_clk``. The
+rising edges of ``clk`` are numbered, and cycle t is the clock period that
+begins at edge t, so a register that loads at edge t shows its value in
+cycle t. A transfer on a valid/ready port is *accepted* at the rising edge of
+``clk`` at which both valid and ready are 1. Bit ranges are little-endian.
+
+Each output is a register, and the rules below give its value in every
+cycle. The two clock domains meet only in two-register synchronizers. The
+counts of edges across them are those of a simulation with ideal clocks, in
+which an edge of the other clock at the same instant is not yet seen. In
+silicon a synchronizer can take one edge more when its input changes close
+to an edge.
 
 List encoding
 -------------
@@ -127,17 +136,35 @@ and must restart at a packet boundary when ``rst_n`` is asserted, since it
 shares that reset.
 
 Flow control of the fill stream
-   * ``fill_tready`` is 0 during a core reset, while the lanes are powered
-     down, during a power-up and, once a power-down request is seen, for
-     every header beat.
-   * After a data header is accepted, its payload waits (``fill_tready`` =
-     0) until every query to that half accepted up to the header's cycle
-     has delivered its end beat. The first payload beat can be accepted
-     from 2 cycles before the last of those end beats appears on the slot,
-     because the payload reaches the lane later than the end beat leaves
-     it.
-   * ``fill_tready`` can be 0 at other times for internal flow control, and
-     the source must wait.
+   ``fill_tready`` is 1 in cycle t + 1 unless one of these holds in cycle t:
+
+   * the lanes are not up (see Engine states);
+   * the beat accepted at edge t + 1 is a header, so every header is followed
+     by one cycle with ``fill_tready`` = 0;
+   * traffic is not open and the next beat starts a packet, because no beat
+     is accepted at edge t + 1 and the last accepted beat had
+     ``fill_tlast`` = 1, or because the beat accepted at edge t + 1 has
+     ``fill_tlast`` = 1;
+   * a payload wait holds.
+
+   A data header with payload accepted at edge h starts a wait in cycle h if
+   its half is busy in cycle h or a query to its lane is accepted at edge h.
+   The wait then holds in each following cycle up to the first one in which
+   the half is not busy. A half is busy in cycle c when a query assigned to
+   it was accepted at edge c - 1 or earlier and its end beat has not been on
+   the slot before cycle c.
+   A DECODE or SKIP that matches a half is assigned to that half, and a STOP
+   or a query that matches no half is assigned to half 0. So the first
+   payload beat is accepted at the third edge after the cycle in which the
+   last of those end beats is on the slot, at the earliest.
+
+   A configuration header with payload accepted at edge h starts a wait in
+   cycle h if an update is pending in cycle h, and the wait holds while it is
+   pending. The update of a configuration packet whose last payload beat is
+   accepted at edge c is pending in cycles c + 1 to c + 15.
+
+   The source must wait while ``fill_tready`` is 0. A core reset acts as
+   given in Resets.
 
 Query port
 ----------
@@ -194,13 +221,12 @@ lane's select network then counts from the sampled bit.
   (c >> 7) mod 4, rank c mod 128. The lane finds cleared bit c at position
   z(c), then the first set bit after it. That set bit is posting z(c) - c.
 
-``qry_ready`` is 0 during a core reset, while the lanes are powered down,
-during a power-up and from the cycle after a power-down request is seen.
-A request is seen within 8 cycles of ``clk`` after the ``pm_clk`` edge that
-samples ``pm_req`` = 1.
-It can also be 0 while a lane has 9 or more *open* queries, accepted but
-with their end beats not yet on the slot, and for up to 4 cycles after that.
-No lane ever has more than 15 open queries.
+``qry_ready`` is 1 in cycle t + 1 exactly when traffic is open in cycle t
+(see Engine states) and no lane has 12 or more *open* queries in cycle
+t - 1. So ``qry_ready`` is 0 from the third ``clk`` edge after the
+``pm_clk`` edge that samples a power-down request. A query accepted at edge
+t is open from cycle t through the cycle in which its end beat is on the
+slot, and a lane never has more than 14 open queries.
 
 Result slots
 ------------
@@ -223,6 +249,11 @@ back-pressure.
 D is the decode width, ``pld_pkg::DECODE_WIDTH`` (2 to 4). How the postings
 of one query are grouped into beats is free, but every beat with postings
 carries at least one.
+
+While ``res_valid[k]`` is 0, ``res_count`` and ``res_data`` of slot k hold
+the values of the slot's last beat, also while the lanes are parked and
+clamped. A core reset sets them to 0, from the edge at which it acts, and
+they stay 0 until the slot's first beat after it.
 
 .. list-table:: End-beat status
    :header-rows: 1
@@ -302,14 +333,43 @@ domain. ``pm_req`` = 1 asks for the lanes to be powered down.
    switched off.
 3. The power manager restores VDD_DEC and lowers ``pm_req``.
 4. The engine releases the lanes and accepts traffic again, then lowers
-   ``pm_ack``, within 3 ``pm_clk`` cycles plus 64 cycles of ``clk`` after
-   ``pm_req`` falls.
+   ``pm_ack``, as Engine states gives.
 
 Every descriptor is invalid after a power-down, and a list must be sent
-again. ``pm_ack`` rises only while the lanes are parked and the synchronized
-``pm_req`` is 1. It falls only at the end of a power-up (step 4), in a
-``pm_clk`` reset, or in a core reset once the synchronized ``pm_req`` is 0. A ``pm_req`` that rises against rule 1 during a power-up
-returns the engine to the parked state, with the lanes clamped.
+again.
+
+Engine states
+   The engine is parked, in a power-up, running or draining, and a core
+   reset parks it. Edges of one clock after an event are counted from the
+   first edge after it.
+
+   * A power-up starts at the first ``clk`` edge S at which the lanes are
+     parked and which is at least the seventh ``clk`` edge after ``rst_n``
+     rises, at least the seventh after the ``pm_clk`` edge that samples
+     ``pm_req`` = 0 (with the request low since), and at least the third
+     after the third ``pm_clk`` edge after ``pm_rst_n`` rises.
+   * The lanes are held in reset for 20 cycles, released for 2 and
+     unclamped for 2 more. The engine runs from cycle S + 24, so both ready
+     outputs can rise in cycle S + 25.
+   * A power-down request is *seen* from the second ``clk`` edge after the
+     ``pm_clk`` edge that samples ``pm_req`` = 1. Traffic is *open* from
+     cycle S + 24 up to the cycle before the request is seen.
+   * A request seen in cycle S + 23 or earlier, against rule 1, parks the
+     lanes again at the next edge, and ``pm_ack`` stays 1. A request seen
+     later starts a drain.
+   * In a drain the packet in progress and every stream run to their end.
+     The lanes are parked once the engine's pipelines are empty, which takes
+     a time that depends on the traffic. The lanes are *up* from cycle
+     S + 24 until the drain ends.
+
+``pm_ack``
+   ``pm_ack`` is a ``pm_clk`` register that takes the *parked flag* of the
+   ``clk`` domain at the third ``pm_clk`` edge after the flag changes, and
+   is 0 while a ``pm_clk`` reset acts. The flag is set at the edge after a
+   cycle in which the lanes are parked and the request is seen. It is
+   cleared at edge S + 25 of a power-up, the edge at which ``qry_ready``
+   rises, and in a core reset at every edge at which the request is not
+   seen. So ``pm_ack`` falls at the third ``pm_clk`` edge after edge S + 25.
 
 Resets
 ------
@@ -325,17 +385,23 @@ Resets
      - clears every clk-domain register: descriptors invalid, written flags
        cleared, counts zero, result slots idle. The lanes are clamped and
        held in reset. After release the engine powers the lanes up if
-       ``pm_req`` is 0 and stays parked if it is 1. ``qry_ready`` and
-       ``fill_tready`` rise within 64 cycles after release when ``pm_req``
-       is 0 and the ``pm_clk`` domain is out of reset. With ``pm_req`` = 1
-       a core reset parks the lanes, so ``pm_ack`` stays 1 through it, or
-       rises after it. With ``pm_req`` = 0 it is 0 after the reset.
+       ``pm_req`` is 0 and stays parked if it is 1. With ``pm_req`` = 0 and
+       the ``pm_clk`` domain out of reset, the power-up starts at the
+       seventh ``clk`` edge after ``rst_n`` rises and both ready outputs
+       rise in the cycle that begins at the 32nd. With ``pm_req`` = 1 the
+       parked flag stays set through the reset, or is set after it, so
+       ``pm_ack`` stays or becomes 1. With ``pm_req`` = 0 it is 0 after the
+       reset.
    * - ``pm_rst_n``
      - 4 cycles of ``pm_clk``
-     - ``pm_ack`` is 0 during the reset and follows the engine's state
-       again within 3 ``pm_clk`` cycles after it. The lanes, the
-       descriptors and the traffic are unaffected. The ``pm_req`` port
-       register has no reset, so the request is never seen falsely low.
+     - ``pm_ack`` is 0 from the third ``pm_clk`` edge after ``pm_rst_n``
+       falls and takes the parked flag again at the third edge after it
+       rises. A power-up can start at the third ``clk`` edge after that
+       edge at the earliest, so when the request was lowered during the
+       reset, ``qry_ready`` rises in the cycle that begins at the 28th
+       ``clk`` edge after it. The lanes, the descriptors and the traffic
+       are unaffected. The ``pm_req`` port register has no reset, so the
+       request is never seen falsely low.
 
 At power-on, when every register is unknown, ``rst_n`` must stay low until
 ``pm_rst_n`` has been low for its own minimum of 4 ``pm_clk`` cycles, so
@@ -344,10 +410,12 @@ them.
 
 Both resets are asynchronous inputs, low active, and are synchronized in
 their own domains by two registers. A core reset therefore acts from the
-fourth ``clk`` edge after ``rst_n`` falls: from then on ``qry_ready``,
-``fill_tready`` and ``res_valid`` are 0, and the result slots stay idle
-until the first query after the reset. A ``pm_clk`` reset acts from the
-third ``pm_clk`` edge after ``pm_rst_n`` falls.
+third ``clk`` edge after ``rst_n`` falls: from then on ``qry_ready``,
+``fill_tready``, ``res_valid``, ``res_count`` and ``res_data`` are 0, and
+the result slots stay idle until the first query after the reset. Before
+that edge the ports carry on, and a beat or query accepted after ``rst_n``
+falls is lost. A ``pm_clk`` reset acts from the third ``pm_clk`` edge after
+``pm_rst_n`` falls.
 
 Ports of ``pld_top``
 --------------------
@@ -571,3 +639,65 @@ the top's clock gate, and its reset is synchronous.
 
 The lane accepts a command in every cycle, and a new command replaces the
 lane's current one.
+
+Stream window
+   A stream reads the high words ahead of the word it decodes, into a window
+   of four words. It issues a read in each cycle in which the window and the
+   reads in flight hold fewer than four words, up to word 255, and a word
+   takes four cycles from its read to the window. The lane ends the stream
+   once no posting is left and the postings taken last have passed the five
+   decode stages behind the cursor. While postings are left, every cycle has
+   a posting taken, a posting in those stages or a read in flight. A cycle
+   without a posting drops a word that holds none of the remaining postings,
+   and the place it frees issues a read in the next cycle. After the read of
+   word 255, at most four words are left, one of them with the next posting,
+   so fewer than five cycles without a posting can pass before it is taken.
+   A descriptor whose n is larger than the number of postings in its high
+   region breaks this, and what a query to it returns is not specified.
+
+Lane memories
+-------------
+
+Each lane holds ten SRAM macros. In each half, the high region and the low
+region take two macros each, of 256 words of 128 bits for the even and the
+odd slice of a word, and the pointer memory takes one of 256 words of 64
+bits. A macro is enabled (``ce_in`` = 1) only for a write or for a read
+whose data the lane uses, since the idle power target counts on the macros
+of a lane without work staying disabled.
+
+A payload beat accepted at edge a reaches the lane's fill register in cycle
+a + 4, through the fill port register, the parse and transport stages and
+the relay. A query accepted at edge t reaches the lane's command register in
+cycle t + 5, through the dispatcher's three stages and the relay. A query
+*streams* when a half matches it and it is a DECODE with target < n or a
+SKIP with n > 0 and b no greater than the last bucket. A macro of lane k and
+half h can be enabled in cycle c only as follows, where e is the cycle in
+which the query's end beat is on the slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - write in cycle c
+     - read in cycle c
+   * - high or low region
+     - a payload beat of a data packet for lane k, half h and this region
+       was accepted, as word 0 to 255, at edge c - 4
+     - a query on half h that streams, accepted at edge t, has
+       t + 5 <= c <= e - 6; for a low macro only when L > 0
+   * - pointer
+     - a payload beat of a high-region packet for lane k and half h was
+       accepted at an edge from c - 17 to c - 10
+     - c = t + 5 for a query on half h that streams and is a DECODE, or a
+       SKIP with b >= 1
+
+The sampler forms a pointer entry 6 cycles after the fill register, and its
+write queue of 8 entries can hold an entry for 7 cycles more. A stream's
+last read comes in the cycle before it ends at the latest, and its end beat
+is on the slot 5 cycles after that end. A query that does not stream
+enables no macro.
+
+From the start of a power-up until both ready outputs rise the rule does not
+apply. The lanes are held in reset then, and at their first clock edge their
+registers still hold their power-on state. The memories' content is lost
+with every power-down in any case.

@@ -17,24 +17,75 @@ package pld_tb_pkg;
   localparam logic [3:0] PKT_CONFIG = 4'd1;
   localparam logic [3:0] PKT_DATA = 4'd2;
   localparam int DESC_DELAY = 16;
-  localparam int MAX_OUTSTANDING = 15;    // open queries a lane may ever hold
-  localparam int READY_OPEN = 9;          // open queries on one lane that let qry_ready fall
-  localparam int READY_HOLD = 4;          // cycles qry_ready may stay low after that
+  localparam int MAX_OUTSTANDING = 14;    // open queries a lane may ever hold
+  localparam int READY_OPEN = 12;         // open queries on one lane that close the query port two cycles later
 
   // BENCH LIMITS
   localparam int D = pld_pkg::DECODE_WIDTH;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
-  localparam int PAYLOAD_SLACK = 2;       // cycles a payload beat may lead the end beat it waits for
-  // A core reset acts from the fourth clk edge after rst_n falls, so slots and
+  localparam int PAYLOAD_LAG = 3;         // edges from the cycle of an end beat to the payload that waits for it
+  // A core reset acts from the third clk edge after rst_n falls, so slots and
   // ports are judged idle from that cycle on.
-  localparam int RESET_ACT = 4;
+  localparam int RESET_ACT = 3;
   localparam int LANE_RESET = 16;
   localparam int READY_AFTER_RESET = 64;
-  localparam int REQUEST_SEEN = 8;        // clk cycles from the pm_clk edge that samples pm_req
+  localparam int REQUEST_SEEN = 2;        // clk edges from the pm_clk edge that samples pm_req to the one that sees it
   localparam int SKIP_BOUND = 18;
+  localparam int ALIVE_TO_READY = 28;     // clk edges from the pm_clk edge that ends a pm_clk reset to qry_ready
   localparam int RATE_LIMIT = 7200;
   localparam int IDLE_WINDOW = 2400;
   localparam int IDLE_SETTLE = 100;      // cycles for the lane clock hold-off before the idle window
+
+  // MACRO ENABLE WINDOWS
+  // Buffer macros are numbered 4 * region + 2 * half + slice, and the pointer
+  // macros of halves 0 and 1 are 8 and 9.
+  localparam int LANE_MACROS = 10;
+  localparam int WRITE_LAG = 4;          // payload beat accepted at edge a: buffer enabled in cycle a + 4
+  localparam int SAMPLE_LAG = 10;        // pointer writes from cycle a + 10 of a high payload beat
+  localparam int SAMPLE_TAIL = 7;        // and up to 7 cycles later, behind the sampler's queue
+  localparam int READ_LAG = 5;           // query accepted at edge t: reads from cycle t + 5
+  localparam int READ_TAIL = 6;          // and until 6 cycles before its end beat is on the slot
+
+  // MACRO WATCHERS
+  // In a build with the watchers bound into the macro models, each marks its
+  // macro's enable at every edge of the macro's clock. The lane and macro
+  // numbers come from the instance path, which is the same in the RTL and in
+  // the netlists.
+  bit [LANE_MACROS-1:0] macro_marks [8] = '{default: '0};
+  bit [LANE_MACROS-1:0] macro_present [8] = '{default: '0};
+  string macro_misnamed [$];
+
+  function automatic int path_digit(string path, string key);
+    for (int i = 0; i + key.len() < path.len(); i++)
+      if (path.substr(i, i + key.len() - 1) == key && path[i + key.len()] inside {["0":"9"]})
+        return path[i + key.len()] - "0";
+    return -1;
+  endfunction
+
+  function automatic bit path_has(string path, string key);
+    for (int i = 0; i + key.len() <= path.len(); i++)
+      if (path.substr(i, i + key.len() - 1) == key)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void macro_register(string path, output int lane, output int index);
+    int region = path_digit(path, "g_region[");
+    int half = path_digit(path, "g_half[");
+    int slice = path_digit(path, "g_slice[");
+    lane = path_digit(path, "u_lane");
+    index = -1;
+    if (path_has(path, "u_pointers") && half >= 0)
+      index = 8 + half;
+    else if (path_has(path, "u_buffer") && region >= 0 && half >= 0 && slice >= 0)
+      index = 4 * region + 2 * half + slice;
+    if (lane < 0 || lane > 7 || index < 0 || index >= LANE_MACROS || macro_present[lane][index]) begin
+      macro_misnamed.push_back(path);
+      lane = -1;
+      return;
+    end
+    macro_present[lane][index] = 1'b1;
+  endfunction
 
   // RANDOM NUMBERS
 
@@ -354,7 +405,15 @@ package pld_tb_pkg;
     bit qualifies;
     int first_latency = -1;
     bit closed;
+    longint end_cycle = NEVER;
+    bit pointer_read;                   // the stream starts from a sampled pointer
   endclass
+
+  typedef struct {
+    longint cycle;
+    int lane;
+    bit [LANE_MACROS-1:0] marks;
+  } macro_record;
 
   // BENCH
 
@@ -399,7 +458,6 @@ package pld_tb_pkg;
     expect_item by_id[int];
     expect_item last_item[8];
     int next_query_id = 0;
-    int open_recent[READY_HOLD + 1];    // most open queries on one lane, last cycles
 
     longint postings_seen = 0;
     longint queries_accepted = 0;
@@ -409,6 +467,17 @@ package pld_tb_pkg;
     longint window_fill_beats = 0;
     int worst_skip = -1;
     int skips_measured = 0;
+
+    // slot outputs between beats
+    logic [2:0] held_count [8] = '{default: '0};
+    logic [127:0] held_data [8] = '{default: '0};
+
+    // macro enable windows
+    bit macros_judged = 0;              // off while a power-up holds the lanes in reset
+    expect_item readers [8][$];
+    longint buffer_writes [8][4][$];    // enable cycles, by 2 * region + half
+    longint high_beats [8][2][$];       // acceptance edges of high payload beats
+    macro_record pending_marks [$];
 
     // reset and power state as the bench sees it
     longint reset_assert_cycle = 0;
@@ -507,6 +576,8 @@ package pld_tb_pkg;
 
     function void flush_board();
       for (int lane = 0; lane < 8; lane++) begin
+        for (int k = 0; k < board[lane].size(); k++)
+          board[lane][k].end_cycle = cyc + RESET_ACT + READ_TAIL;
         board[lane].delete();
         last_item[lane] = null;
         for (int half = 0; half < 2; half++) begin
@@ -579,13 +650,17 @@ package pld_tb_pkg;
                 item.first = item.target;
                 item.total = list.count - item.target;
                 item.replaceable = 1;
+                item.pointer_read = 1;
               end
             end else if (list.skip_bucket(item.target) <= list.last_bucket) begin
               item.first = list.lower_bound(item.target);
               item.total = list.count - item.first;
               item.replaceable = 1;
+              item.pointer_read = list.skip_bucket(item.target) > 0;
               item.qualifies = list.skip_qualifies(item.target);
             end
+            if (item.replaceable)
+              readers[item.lane].push_back(item);
           end
         end
       end
@@ -635,8 +710,12 @@ package pld_tb_pkg;
           foreach (h.hold_ids[k])
             if (by_id.exists(h.hold_ids[k]) && by_id[h.hold_ids[k]].hold_payload_cycle > edge_cycle)
               by_id[h.hold_ids[k]].hold_payload_cycle = edge_cycle;
-        if (fill_payload < REGION_WORDS)
+        if (fill_payload < REGION_WORDS) begin
           h.content[fill_region] = -2;
+          buffer_writes[fill_lane][2 * fill_region + fill_half].push_back(edge_cycle + WRITE_LAG);
+          if (fill_region == 0)
+            high_beats[fill_lane][fill_half].push_back(edge_cycle);
+        end
         fill_payload++;
         if (last) begin
           h.written[fill_region] = 1;
@@ -645,6 +724,10 @@ package pld_tb_pkg;
         end
       end else if (fill_kind == PKT_CONFIG) begin
         fill_records.push_back(beat);
+        if (last) begin
+          armed_from = edge_cycle + 1;
+          armed_until = edge_cycle + DESC_DELAY - 1;
+        end
         if (last)
           foreach (fill_records[k]) begin
             half_model h = half_state[fill_records[k][130:128]][fill_records[k][136]];
@@ -664,6 +747,7 @@ package pld_tb_pkg;
       void'(board[item.lane].pop_front());
       by_id.delete(item.id);
       item.closed = 1;
+      item.end_cycle = cyc;
       if (item.half >= 0) begin
         h = half_state[item.lane][item.half];
         foreach (h.busy_ids[k])
@@ -672,7 +756,7 @@ package pld_tb_pkg;
             break;
           end
       end
-      if (cyc > item.hold_payload_cycle + PAYLOAD_SLACK)
+      if (cyc + PAYLOAD_LAG > item.hold_payload_cycle)
         fail($sformatf("a data payload beat was accepted at %0d before the end beat of %s", item.hold_payload_cycle,
                        item_name(item)));
     endfunction
@@ -733,29 +817,102 @@ package pld_tb_pkg;
         window_postings += count;
     endfunction
 
+    // Between beats a slot holds its last beat, and a core reset clears it.
     function void monitor_results();
       if ($isunknown(bus.res_valid)) begin
         fail($sformatf("res_valid unknown: %b", bus.res_valid));
         return;
       end
-      for (int lane = 0; lane < 8; lane++)
+      if (!bus.rst_n)
+        foreach (held_count[lane]) begin
+          held_count[lane] = '0;
+          held_data[lane] = '0;
+        end
+      for (int lane = 0; lane < 8; lane++) begin
+        logic [2:0] count = bus.res_count[3*lane +: 3];
+        logic [127:0] data = bus.res_data[128*lane +: 128];
         if (bus.res_valid[lane]) begin
-          if ($isunknown(bus.res_count[3*lane +: 3]) || $isunknown(bus.res_data[128*lane +: 128]))
+          if ($isunknown(count) || $isunknown(data))
             fail($sformatf("slot %0d: unknown count or data in a valid beat", lane));
           else
-            handle_beat(lane, bus.res_count[3*lane +: 3], bus.res_data[128*lane +: 128]);
+            handle_beat(lane, count, data);
+          held_count[lane] = count;
+          held_data[lane] = data;
+        end else if (count !== held_count[lane] || data !== held_data[lane])
+          fail($sformatf("slot %0d: count %0d data %h between beats, expected %0d %h", lane, count, data,
+                         held_count[lane], held_data[lane]));
+      end
+    endfunction
+
+    // MACRO ENABLES
+
+    function string macro_name(int index);
+      if (index >= 8)
+        return $sformatf("pointer macro of half %0d", index - 8);
+      if (index >= 4)
+        return $sformatf("low macro of half %0d slice %0d", (index >> 1) & 1, index & 1);
+      return $sformatf("high macro of half %0d slice %0d", (index >> 1) & 1, index & 1);
+    endfunction
+
+    function bit macro_allowed(longint x, int lane, int index);
+      int half = index >= 8 ? index - 8 : (index >> 1) & 1;
+      int region = index >> 2;
+      if (index < 8) begin
+        for (int k = 0; k < buffer_writes[lane][2 * region + half].size(); k++)
+          if (buffer_writes[lane][2 * region + half][k] == x)
+            return 1;
+      end else begin
+        for (int k = 0; k < high_beats[lane][half].size(); k++)
+          if (x >= high_beats[lane][half][k] + SAMPLE_LAG && x <= high_beats[lane][half][k] + SAMPLE_LAG + SAMPLE_TAIL)
+            return 1;
+      end
+      for (int k = 0; k < readers[lane].size(); k++) begin
+        expect_item item = readers[lane][k];
+        if (item.half != half)
+          continue;
+        if (index >= 8) begin
+          if (item.pointer_read && x == item.accept_cycle + READ_LAG)
+            return 1;
+        end else if (region == 0 || item.list.width > 0) begin
+          if (x >= item.accept_cycle + READ_LAG && x + READ_TAIL <= item.end_cycle)
+            return 1;
         end
+      end
+      return 0;
+    endfunction
+
+    // The marks of a cycle are judged READ_TAIL cycles later, once every end
+    // beat that could still cover them has been seen.
+    function void check_macros();
+      for (int lane = 0; lane < 8; lane++) begin
+        if (macro_marks[lane] != '0 && checking && macros_judged)
+          pending_marks.push_back('{cyc - 1, lane, macro_marks[lane]});
+        macro_marks[lane] = '0;
+      end
+      while (pending_marks.size() > 0 && pending_marks[0].cycle + READ_TAIL < cyc) begin
+        macro_record record = pending_marks.pop_front();
+        for (int index = 0; index < LANE_MACROS; index++)
+          if (record.marks[index] && !macro_allowed(record.cycle, record.lane, index))
+            fail($sformatf("lane %0d: %s enabled in cycle %0d with no write or read of its own", record.lane,
+                           macro_name(index), record.cycle));
+      end
+
+      // forget windows that no mark can reach any more
+      for (int lane = 0; lane < 8; lane++) begin
+        for (int k = 0; k < 4; k++)
+          while (buffer_writes[lane][k].size() > 0 && buffer_writes[lane][k][0] + 4 * READ_TAIL < cyc)
+            void'(buffer_writes[lane][k].pop_front());
+        for (int half = 0; half < 2; half++)
+          while (high_beats[lane][half].size() > 0 &&
+                 high_beats[lane][half][0] + SAMPLE_LAG + SAMPLE_TAIL + 4 * READ_TAIL < cyc)
+            void'(high_beats[lane][half].pop_front());
+        for (int k = readers[lane].size() - 1; k >= 0; k--)
+          if (readers[lane][k].end_cycle + 4 * READ_TAIL < cyc)
+            readers[lane].delete(k);
+      end
     endfunction
 
     // PORT RULES
-
-    function int open_peak();
-      int peak = 0;
-      foreach (open_recent[k])
-        if (open_recent[k] > peak)
-          peak = open_recent[k];
-      return peak;
-    endfunction
 
     // The request is seen by the REQUEST_SEEN-th clk edge after the pm_clk edge
     // that samples it, and closes the ports from the cycle after that edge. The
@@ -787,14 +944,285 @@ package pld_tb_pkg;
         if (bus.qry_ready) begin
           engine_up = 1;
           up_pending = 0;
+          macros_judged = 1;
         end else if (cyc > up_deadline) begin
           fail("qry_ready did not rise in time after a reset or power-up");
           up_pending = 0;
         end
       end
-      if (engine_up && bus.rst_n && !bus.pm_req && !bus.qry_ready && open_peak() < READY_OPEN)
-        fail($sformatf("qry_ready low with no reason (at most %0d open queries on a lane in this and the last %0d cycles)",
-                       open_peak(), READY_HOLD));
+    endfunction
+
+    // ENGINE MODEL
+    // A cycle model of the power sequencer, its synchronizers and both ready
+    // registers, stepped at every clock edge from the port inputs alone. The
+    // end of a drain is the one step that no port shows, so the model waits in
+    // DRAIN and takes the park from the rise of pm_ack or from a core reset.
+    // Each domain reads the other's registers as they were before an edge that
+    // both clocks share.
+
+    localparam int SEQ_PARKED = 0;
+    localparam int SEQ_PU_RESET = 1;
+    localparam int SEQ_PU_RELEASE = 2;
+    localparam int SEQ_PU_UNCLAMP = 3;
+    localparam int SEQ_RUN = 4;
+    localparam int SEQ_DRAIN = 5;
+    localparam int FLAG_UNKNOWN = 2;
+
+    // clk domain
+    bit core_meta = 0;
+    bit core_settled = 0;
+    bit request_meta = 0;
+    bit request_sync = 0;
+    bit alive_meta = 0;
+    bit alive_sync = 0;
+    int low_count = 0;
+    int seq_state = SEQ_PARKED;
+    int seq_step = 0;
+    bit traffic_on = 0;
+    bit lanes_up = 0;
+    int ack_flag = 0;                   // 0, 1 or FLAG_UNKNOWN
+    int ack_flag_before = 0;
+    realtime clk_model_time = -1;
+
+    // pm_clk domain
+    bit pm_meta = 0;
+    bit pm_settled = 0;
+    bit request_port = 0;
+    bit request_port_before = 0;
+    bit alive_port = 0;
+    bit alive_port_before = 0;
+    int ack_meta = 0;
+    int ack_sync = 0;
+    int ack_out = 0;
+    realtime pm_model_time = -1;
+    longint clk_edges = 0;
+    longint clk_edges_at_pm_edge = 0;   // clk edges at or before the last pm_clk edge
+
+    // ready registers and what they read in the current cycle
+    bit near_limit = 0;
+    bit data_wait = 0;
+    bit config_wait = 0;
+    int wait_slot = 0;
+    bit qry_ready_next = 0;
+    bit fill_ready_next = 0;
+    bit expect_valid = 0;
+    int open_now [8];
+    bit busy_now [16];
+    bit lane_port_now [8];
+    bit port_beat = 0;
+    bit port_header = 0;
+    bit port_last = 0;
+    int port_type = 0;
+    int port_slot = 0;
+    bit port_beat_next = 0;
+    bit port_header_next = 0;
+    bit port_last_next = 0;
+    int port_type_next = 0;
+    int port_slot_next = 0;
+    longint armed_from = NEVER;
+    longint armed_until = -1;
+
+    function string seq_name();
+      case (seq_state)
+        SEQ_PARKED: return "parked";
+        SEQ_PU_RESET: return "power-up, lanes in reset";
+        SEQ_PU_RELEASE: return "power-up, lanes released";
+        SEQ_PU_UNCLAMP: return "power-up, clamps open";
+        SEQ_RUN: return "running";
+        default: return "draining";
+      endcase
+    endfunction
+
+    function void model_clk_edge();
+      bit rst = !core_settled;
+      bit request_now = pm_model_time == $realtime ? request_port_before : request_port;
+      bit alive_now = pm_model_time == $realtime ? alive_port_before : alive_port;
+      bit low_long = low_count == 4;
+      int next = seq_state;
+      bit clear = 0;
+      ack_flag_before = ack_flag;
+      clk_model_time = $realtime;
+      clk_edges++;
+      if (pm_model_time == $realtime)
+        clk_edges_at_pm_edge = clk_edges;
+
+      case (seq_state)
+        SEQ_PARKED:
+          if (alive_sync && low_long && !request_sync) begin
+            next = SEQ_PU_RESET;
+            clear = 1;
+          end
+        SEQ_PU_RESET:
+          if (request_sync)
+            next = SEQ_PARKED;
+          else if (seq_step == 19) begin
+            next = SEQ_PU_RELEASE;
+            clear = 1;
+          end
+        SEQ_PU_RELEASE:
+          if (request_sync)
+            next = SEQ_PARKED;
+          else if (seq_step == 1) begin
+            next = SEQ_PU_UNCLAMP;
+            clear = 1;
+          end
+        SEQ_PU_UNCLAMP:
+          if (request_sync)
+            next = SEQ_PARKED;
+          else if (seq_step == 1)
+            next = SEQ_RUN;
+        SEQ_RUN:
+          if (request_sync) begin
+            next = SEQ_DRAIN;
+            clear = 1;
+          end
+        default: ;
+      endcase
+
+      // acknowledge flag
+      if (rst) begin
+        if (!request_sync)
+          ack_flag = 0;
+      end else if (seq_state == SEQ_RUN)
+        ack_flag = 0;
+      else if (seq_state == SEQ_PARKED && request_sync)
+        ack_flag = 1;
+      else if (seq_state == SEQ_DRAIN && request_sync && ack_flag == 0)
+        ack_flag = FLAG_UNKNOWN;
+      else if (seq_state == SEQ_DRAIN && !request_sync)
+        bench_error("the request fell during a drain, whose end the model cannot place");
+
+      // sequence
+      if (rst) begin
+        seq_state = SEQ_PARKED;
+        seq_step = 0;
+        traffic_on = 0;
+        lanes_up = 0;
+      end else begin
+        seq_state = next;
+        seq_step = clear ? 0 : (seq_step == 31 ? 31 : seq_step + 1);
+        traffic_on = next == SEQ_RUN;
+        lanes_up = next == SEQ_RUN || next == SEQ_DRAIN;
+      end
+
+      // request low timer and synchronizers
+      if (rst || request_sync)
+        low_count = 0;
+      else if (!low_long)
+        low_count++;
+      alive_sync = !rst && alive_meta;
+      alive_meta = !rst && alive_now;
+      request_sync = request_meta;
+      request_meta = request_now;
+      core_settled = core_meta;
+      core_meta = bus.rst_n;
+    endfunction
+
+    function void model_pm_edge();
+      bit pm_rst = !pm_settled;
+      int flag = clk_model_time == $realtime ? ack_flag_before : ack_flag;
+      request_port_before = request_port;
+      alive_port_before = alive_port;
+      pm_model_time = $realtime;
+      clk_edges_at_pm_edge = clk_edges;
+      ack_out = pm_rst ? 0 : ack_sync;
+      ack_sync = ack_meta;
+      ack_meta = flag;
+      alive_port = !pm_rst;
+      request_port = bus.pm_req;
+      pm_settled = pm_meta;
+      pm_meta = bus.pm_rst_n;
+    endfunction
+
+    // pm_ack has risen at the end of a drain: the lanes are parked.
+    function void model_parked();
+      seq_state = SEQ_PARKED;
+      traffic_on = 0;
+      lanes_up = 0;
+      ack_flag = 1;
+      ack_meta = 1;
+      ack_sync = 1;
+      ack_out = 1;
+    endfunction
+
+    function void check_ack_model();
+      if (ack_out == FLAG_UNKNOWN) begin
+        if (bus.pm_ack === 1'b1)
+          model_parked();
+      end else if (bus.pm_ack !== ack_out[0])
+        fail($sformatf("pm_ack %b, expected %0d (engine %s)", bus.pm_ack, ack_out, seq_name()));
+    endfunction
+
+    // Open queries, busy halves and the fill port register in this cycle, as
+    // the ready registers read them.
+    function void port_snapshot();
+      foreach (open_now[k]) begin
+        open_now[k] = board[k].size();
+        lane_port_now[k] = 0;
+      end
+      foreach (busy_now[s])
+        busy_now[s] = 0;
+      foreach (board[k])
+        for (int i = 0; i < board[k].size(); i++) begin
+          expect_item item = board[k][i];
+          if (item.accept_cycle <= cyc - 1)
+            busy_now[2 * k + (item.half > 0 ? 1 : 0)] = 1;
+          if (item.accept_cycle == cyc)
+            lane_port_now[k] = 1;
+        end
+      port_beat = port_beat_next;
+      port_header = port_header_next;
+      port_last = port_last_next;
+      port_type = port_type_next;
+      port_slot = port_slot_next;
+      port_beat_next = 0;
+    endfunction
+
+    // Values of qry_ready and fill_tready in the next cycle.
+    function void predict_ports(bit next_is_header);
+      bit accept = traffic_on && !request_sync;
+      bit arriving = bus.fill_tready === 1'b1 && bus.fill_tvalid;
+      bit header = port_beat && port_header;
+      bit starts = header && !port_last;
+      bit armed = cyc >= armed_from && cyc <= armed_until;
+      bit boundary = arriving ? bus.fill_tlast : next_is_header;
+      bit near = 0;
+      bit data_next;
+      bit config_next;
+      expect_valid = 1;
+      if (!core_settled) begin
+        qry_ready_next = 0;
+        fill_ready_next = 0;
+        near_limit = 0;
+        data_wait = 0;
+        config_wait = 0;
+        wait_slot = 0;
+        return;
+      end
+      foreach (open_now[k])
+        if (open_now[k] >= READY_OPEN)
+          near = 1;
+      data_next = (starts && port_type == PKT_DATA && (busy_now[port_slot] || lane_port_now[port_slot >> 1]))
+                  || (data_wait && busy_now[wait_slot]);
+      config_next = (starts && port_type == PKT_CONFIG && armed) || (config_wait && armed);
+      qry_ready_next = accept && !near_limit;
+      fill_ready_next = lanes_up && !data_next && !config_next && !(arriving && next_is_header) && !(!accept && boundary);
+      near_limit = near;
+      data_wait = data_next;
+      config_wait = config_next;
+      if (header)
+        wait_slot = port_slot;
+    endfunction
+
+    // Until a core reset acts, the ports follow beats that the bench has
+    // already given up, so those cycles are left out.
+    function void check_port_model();
+      if (!expect_valid || (cyc > reset_assert_cycle && cyc < reset_assert_cycle + RESET_ACT))
+        return;
+      if (bus.qry_ready !== qry_ready_next)
+        fail($sformatf("qry_ready %b, expected %b (engine %s)", bus.qry_ready, qry_ready_next, seq_name()));
+      if (bus.fill_tready !== fill_ready_next)
+        fail($sformatf("fill_tready %b, expected %b (engine %s)", bus.fill_tready, fill_ready_next, seq_name()));
     endfunction
 
     // DRIVERS
@@ -835,6 +1263,11 @@ package pld_tb_pkg;
         fill_presented = 0;
       end
       if (fill_presented && bus.fill_tready === 1'b1) begin
+        port_beat_next = 1;
+        port_header_next = fill_mid_packet == 0;
+        port_last_next = bus.fill_tlast;
+        port_type_next = bus.fill_tdata[3:0];
+        port_slot_next = {bus.fill_tdata[10:8], bus.fill_tdata[12]};
         model_fill_beat(fill_now, fill_index, cyc + 1);
         fill_beats_accepted++;
         if (window_open)
@@ -894,7 +1327,7 @@ package pld_tb_pkg;
     // CYCLE AND PM_CLK STEPS
 
     function void cycle_step();
-      int total = 0;
+      bit next_is_header;
       cyc++;
       if (cyc > cycle_limit) begin
         fail("watchdog: the run passed its cycle budget");
@@ -902,24 +1335,26 @@ package pld_tb_pkg;
       end
       if (!checking && cyc >= reset_assert_cycle + 4 && !bus.rst_n)
         checking = 1;
+
+      // open queries of this cycle, before its end beats close them
+      port_snapshot();
+      foreach (open_now[k])
+        if (checking && open_now[k] > MAX_OUTSTANDING)
+          fail($sformatf("lane %0d has %0d open queries, more than %0d", k, open_now[k], MAX_OUTSTANDING));
+
       // Beats still on their way when rst_n falls are not judged.
       if (checking && (bus.rst_n || cyc >= reset_assert_cycle + RESET_ACT))
         monitor_results();
-
-      // open queries per lane, before the ports are judged
-      foreach (board[k]) begin
-        if (board[k].size() > total)
-          total = board[k].size();
-        if (checking && board[k].size() > MAX_OUTSTANDING)
-          fail($sformatf("lane %0d has %0d open queries, more than %0d", k, board[k].size(), MAX_OUTSTANDING));
-      end
-      open_recent[cyc % (READY_HOLD + 1)] = total;
-
-      if (checking)
+      check_macros();
+      if (checking) begin
         check_ports();
+        check_port_model();
+      end
       apply_updates(cyc + 1);
+      next_is_header = !fill_mid_packet;
       drive_query();
       drive_fill();
+      predict_ports(next_is_header);
     endfunction
 
     function void on_ack_rise();
@@ -982,6 +1417,7 @@ package pld_tb_pkg;
       end
       if (!bus.pm_rst_n && pm_reset_edges >= 3 && bus.pm_ack)
         fail("pm_ack high during pm_rst_n");
+      check_ack_model();
       if (bus.pm_ack && !last_ack)
         on_ack_rise();
       if (!bus.pm_ack && last_ack)
@@ -1001,6 +1437,7 @@ package pld_tb_pkg;
     task clock_loop();
       forever begin
         @(posedge bus.clk);
+        model_clk_edge();
         edge_time = $realtime;
         #(period_ns * 0.1);
         cycle_step();
@@ -1012,6 +1449,7 @@ package pld_tb_pkg;
     task pm_loop();
       forever begin
         @(posedge bus.pm_clk);
+        model_pm_edge();
         last_pm_edge = $realtime;
         req_at_edge = bus.pm_req;
         #(1.0);
@@ -1209,6 +1647,7 @@ package pld_tb_pkg;
         $display("  lower at %0d %0t", cyc, $realtime);
       bus.pm_req = 1'b0;
       lower_cycle = cyc;
+      macros_judged = 0;
       if (!bus.rst_n)
         reset_with_request_low = 1;
       drain_armed = 0;
@@ -1242,11 +1681,16 @@ package pld_tb_pkg;
     endtask
 
     task core_reset_assert();
-      // assert on a clk step, so the cycle count names the first edge that sees it
-      if ($realtime != last_tick_time)
-        @(tick_done);
+      // Assert after a clk step, so that the cycle count names the first edge that
+      // sees it. An edge and a delay stand in for tick_done, which Verilator can
+      // let through at once when the caller has just woken on pm_tick.
+      if ($realtime != last_tick_time) begin
+        @(posedge bus.clk);
+        #(period_ns * 0.15);
+      end
       bus.rst_n = 1'b0;
       reset_assert_cycle = cyc;
+      macros_judged = 0;
       if (!bus.pm_req)
         reset_with_request_low = 1;
       engine_up = 0;
@@ -1306,6 +1750,12 @@ package pld_tb_pkg;
       pm_release_time = $realtime;
       if (ack_due)
         ack_deadline = $realtime + 3 * pm_period_ns + 64 * period_ns;
+      // A request lowered inside the reset starts the power-up only once the
+      // pm_clk domain is out of it, and pm_ack shows the parked lanes until then.
+      if (!bus.pm_req && ack_before_pm_reset) begin
+        ack_due = 1;
+        ack_deadline = $realtime + 6 * pm_period_ns + 64 * period_ns;
+      end
       if (up_pending && bus.rst_n)
         up_deadline = cyc + longint'(3 * pm_period_ns / period_ns) + READY_AFTER_RESET;
     endtask
@@ -2574,6 +3024,32 @@ package pld_tb_pkg;
         traffic_check(100);
       end
 
+      // pm_rst_n while parked, with the request lowered once the reset has
+      // acted: the power-up waits for the pm_clk domain to leave its reset
+      $display("reset_min: pm_rst_n while parked at %0d", cyc);
+      for (int hold = 4; hold <= 7; hold++) begin
+        longint alive_edge;
+        power_down();
+        cycles(5);
+        pm_reset_assert();
+        repeat (3)
+          @(pm_tick);
+        lower_request();
+        repeat (hold - 3)
+          @(pm_tick);
+        pm_reset_release();
+        repeat (3)
+          @(pm_tick);
+        alive_edge = clk_edges_at_pm_edge;
+        wait_engine_up(200);
+        $display("reset_min: pm_rst_n held %0d pm_clk cycles, qry_ready at clk edge %0d after the third pm_clk edge",
+                 hold, cyc - alive_edge);
+        if (cyc - alive_edge != ALIVE_TO_READY)
+          fail($sformatf("qry_ready rose %0d clk edges after the pm_clk domain left its reset, not %0d",
+                         cyc - alive_edge, ALIVE_TO_READY));
+        recover();
+      end
+
       // length of each handshake
       start = cyc;
       power_down();
@@ -2634,12 +3110,28 @@ package pld_tb_pkg;
     // RUN SELECTION
 
     task run();
+      bit macros_watched;
       fork
         clock_loop();
         pm_loop();
       join_none
       rng_seed(seed * 7919 + test_name.len());
       $display("FIGURE decode_width %0d", D);
+
+      // A build with the macro watchers must show every macro of every lane.
+      #1;
+      foreach (macro_misnamed[k])
+        fail($sformatf("macro watcher at %s names no lane macro", macro_misnamed[k]));
+      macros_watched = macro_misnamed.size() > 0;
+      foreach (macro_present[lane])
+        if (macro_present[lane] != '0)
+          macros_watched = 1;
+      if (!macros_watched)
+        $display("macro enables: this build has no macro watchers, so they are not judged");
+      else
+        foreach (macro_present[lane])
+          if (macro_present[lane] != '1)
+            fail($sformatf("lane %0d: macros %b have no watcher", lane, ~macro_present[lane]));
       case (test_name)
         "workload": run_workload();
         "skip_latency": run_skip_latency();
