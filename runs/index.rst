@@ -227,3 +227,12 @@ typical view only, so every slack that crosses a macro is an estimate.
      - 0
      - 0 router
      - 64,786 cells after the ECO stage
+   * - Top sign-off, third whole run
+     - 161f7cb
+     - lane SIGNOFF PASS; top stopped at the routing check (disk full), no verdict
+     - sign-off +7.4
+     - 0
+     - sign-off +6.4
+     - 0
+     - 0 router, deck passes
+     - 684.7 mW at peak
