@@ -22,3 +22,9 @@ the switched rail VDD_DEC.
    * - Anthracite-PLD integration notes
      - views, clocks, resets, port budgets, bumps, the switched rail and
        scan, for chip integration
+   * - Anthracite-PLD static IR drop
+     - drop of VDD, VDD_DEC and VSS at each level and added, against the
+       limit, with drop maps and the bump map
+   * - Anthracite-PLD isolation simulation
+     - the final netlists with every lane output unknown while the rail is
+       off, and decoding after power returns

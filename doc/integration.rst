@@ -13,26 +13,54 @@ and the floorplan in "Anthracite-PLD plan".
 Views
 -----
 
+``make handoff`` builds both levels from the checkout and copies their
+views into ``build/handoff/pld_top`` and ``build/handoff/pld_lane``. Each
+file comes from the final layout of its level, after the top's ECO stage.
+
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - the top with the eight lanes merged in
-   * - LEF
-     - abstract of ``pld_top`` with its pins and obstructions
-   * - Liberty
-     - timing views of ``pld_top`` at the slow, typical and fast corners,
-       written from the func constraints without driving cells
-   * - netlist
-     - Verilog of ``pld_top`` and ``pld_lane`` after routing, with scan
-   * - SPEF
-     - parasitics of both levels
-   * - SDC
-     - constraints of the modes func, lanes_off and shift
-   * - UPF
-     - the two power domains and the isolation
+     - made by
+   * - ``pld_top.gds``
+     - the top with the eight lanes' GDS merged in; the SRAMs inside the
+       lanes are empty cells of the kit
+     - ``make top-gds`` (``flow/common/merge_gds.py``)
+   * - ``pld_lane.gds``
+     - one lane
+     - ``make lane-gds``
+   * - ``pld_top.lef``
+     - abstract of the top with its pins and obstructions
+     - ``make top-abstract``
+   * - ``pld_lane.lef``
+     - the lane abstract that the top is built from: pins on M4 and M5
+       along the spine edge with their own wires, supply pins on M6, the
+       via cuts within 1 µm of the edges, and M1 to M6 closed elsewhere
+     - ``make lane-abstract`` (``flow/lane/abstract.tcl``, ``open_pins.py``,
+       ``edge_cuts.py``)
+   * - ``pld_top_slow.lib``, ``_typical.lib``, ``_fast.lib``;
+       ``pld_lane_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing views at SS, TT and FF, each written in a session of its own
+       from the func constraints without driving cells
+     - ``make top-abstract``, ``make lane-abstract``
+   * - ``pld_top.v``, ``pld_lane.v``
+     - the final netlists, with scan, the clock trees and every repair
+     - route stage and ECO stage
+   * - ``pld_top_slow.spef`` and the typical and fast files, the same for
+       the lane
+     - extracted parasitics; the kit has one extraction deck, so the three
+       corners' files hold the same wires
+     - route stage (``extract_parasitics``)
+   * - ``pld_top_func.sdc``, ``pld_top_lanes_off.sdc``,
+       ``pld_top_shift.sdc``, ``pld_top_modes.tcl``; ``pld_lane_func.sdc``,
+       ``pld_lane_shift.sdc``
+     - constraints of each mode, in ps and fF
+     - ``constraints/``
+   * - ``pld_top.upf``, ``pld_lane.upf``
+     - the two power domains, the clamps as isolation with each clamp gate
+       and pass net named as in the final netlist, and the power states
+     - ``upf/``, checked against the final netlists by ``make check-upf``
 
 What the integrator provides
 ----------------------------

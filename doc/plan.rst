@@ -697,3 +697,92 @@ Our own scripts measure what sign-off does not.
    * - isolation simulation of the final netlists
      - with every lane output unknown while the lanes are off, no unknown in
        any top flop or output, and correct decoding after power returns
+
+Size
+----
+
+The specification asks for about 300,000 placed cells. We estimated 34,000
+cells a lane and 25,000 in the top's own logic, 297,000 for the engine. The
+final netlists hold 429,908 standard cells, 43% over the specification's
+figure. Nothing was removed or added to move the count.
+
+.. list-table:: Standard cells of each level
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - synthesis
+     - final netlist
+     - flops
+   * - lane
+     - 34,000
+     - 39,743
+     - 46,509
+     - 7,324
+   * - top's own logic
+     - 25,000
+     - 35,922
+     - 57,836
+     - 11,163 and 8 clock gates
+   * - engine, 8 lanes and the top
+     - 297,000
+     - 353,866
+     - 429,908
+     - 69,755 and 8 clock gates
+
+The final counts are the standard cells of each level's routed netlist,
+the SRAMs and the lane instances left out, without the fill cells (326,373
+in the lane, 2,637,258 in the top) and the tap cells (4,462 and 6,950). The
+netlists hold no edge or decap cells. The lane's netlist is the same at
+commits 161f7cb and 6db99dd, and its count equals sign-off's placed-cell
+figure for the lane. The top's is the layout of commit 6db99dd. The
+synthesis counts are the cell mix reports of the same builds.
+
+The lane is 17% over its estimate after synthesis. About 7,300 flops of the
+sampler, the word ranks and the word window do not scale with the decode
+width, so D = 2 took only 7 to 9% off the lane (run record "Lane synthesis
+and the decode width"). The top is 44% over its estimate after synthesis.
+Most of its flops are in the descriptor table with its pending updates
+(4,710), the relay stations (2,660), the collector (2,128), the fill
+distributor (994) and the dispatcher (622).
+
+The estimates were counts after synthesis (section "Sizes"), so they left
+no room for the cells that layout adds, 17% in the lane and 61% in the top.
+The counts below come from the instance names that each step gives the
+cells it adds.
+
+.. list-table:: Cells added after synthesis
+   :header-rows: 1
+
+   * - added by
+     - lane
+     - top
+   * - timing repair buffers
+     - 3,758
+     - 9,225
+   * - slew, load and wire-length repair buffers
+     - 69
+     - 7,648
+   * - hold repair
+     - 1,342
+     - 2,781
+   * - clock tree
+     - 319
+     - 507
+   * - port and scan input buffers
+     - 523
+     - 1,405
+   * - restructured logic, less the cells it replaced
+     - 755
+     - 348
+   * - total
+     - 6,766
+     - 21,914
+
+We now plan the engine at about 430,000 placed cells, 46,500 a lane and
+57,800 in the top, and keep the gap to the specification's 300,000 open.
+The lane's frozen outline holds its count, since its placed cells take
+6,557 µm² (sign-off's cell area of the lane) against the 7,010 µm²
+planned. The sign-off size check reads only the synthesized netlists,
+against 1.5 times the ceilings of 68,000 and 50,000 cells, and passes at
+both levels.
