@@ -383,9 +383,15 @@ that runs only once the layout is routed.
        value, the pm_clk alive flag one cycle early and a lane's fetch stop.
      - serious
      - The interface gives every output's value in every cycle, the rule
-       for enabling a macro and the cycle at which the pm_clk domain's
-       out-of-reset flag takes effect, and the bench checks each of them.
-     - sign-off mutants at both levels
+       for enabling a macro and the cycle at which a power-up starts after
+       each reset, and the bench checks the outputs in every cycle and the
+       power-up cycle after a ``pm_clk`` reset. The macro rule is checked
+       by a watcher bound into the macro models, which the four-state runs
+       take and the sign-off bench may not hold. The count reload and the
+       early alive flag are equivalent, and the fetch stop needs a
+       descriptor whose count exceeds its postings. Still 25 of 30, listed
+       in ``signoff/pending``.
+     - sign-off mutants at both levels, ``make xsim-bench``
    * - H7
      - With the clamps held at the lanes, setup at global route fell to
        -136.6 ps. Each chain's first top flop took lane 7's scan_out where
