@@ -329,6 +329,8 @@ handoff: lane-gds lane-abstract top-gds top-abstract
 	  constraints/pld_top_func.sdc constraints/pld_top_lanes_off.sdc constraints/pld_top_shift.sdc \
 	  constraints/pld_top_modes.tcl upf/pld_top.upf $(TOP)/abstract/pld_top.lef $(TOP)/abstract/pld_top_slow.lib \
 	  $(TOP)/abstract/pld_top_typical.lib $(TOP)/abstract/pld_top_fast.lib $(HANDOFF)/pld_top/
+	cp $(TOP)/floorplan/bumps.csv $(TOP)/floorplan/pins.csv $(TOP)/stitch/scan_chains.txt $(HANDOFF)/pld_top/
+	cp $(LANE)/stitch/scan_chains.txt $(HANDOFF)/pld_lane/
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(LANE)/final/pld_lane.spef $(HANDOFF)/pld_lane/pld_lane_$$corner.spef; \
 	  cp $(TOP)/final/pld_top.spef $(HANDOFF)/pld_top/pld_top_$$corner.spef; \

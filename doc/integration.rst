@@ -42,7 +42,8 @@ file comes from the final layout of its level, after the top's ECO stage.
    * - ``pld_top_slow.lib``, ``_typical.lib``, ``_fast.lib``;
        ``pld_lane_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing views at SS, TT and FF, each written in a session of its own
-       from the func constraints without driving cells
+       from the func constraints without driving cells, with the clock tree
+       built; there is no view of the lanes_off or shift mode
      - ``make top-abstract``, ``make lane-abstract``
    * - ``pld_top.v``, ``pld_lane.v``
      - the final netlists, with scan, the clock trees and every repair
@@ -51,12 +52,19 @@ file comes from the final layout of its level, after the top's ECO stage.
        the lane
      - extracted parasitics; the kit has one extraction deck, so the three
        corners' files hold the same wires
-     - route stage (``extract_parasitics``)
+     - lane route stage and top ECO stage (``extract_parasitics``)
    * - ``pld_top_func.sdc``, ``pld_top_lanes_off.sdc``,
        ``pld_top_shift.sdc``, ``pld_top_modes.tcl``; ``pld_lane_func.sdc``,
        ``pld_lane_shift.sdc``
      - constraints of each mode, in ps and fF
      - ``constraints/``
+   * - ``bumps.csv``, ``pins.csv``
+     - the top's bump pads (net and centre) and signal pins (edge, layer
+       and place)
+     - top floorplan stage (``flow/top/bumps.py``, ``flow/top/pins.py``)
+   * - ``scan_chains.txt`` (both levels)
+     - every chain's order, flop by flop, which gives its length
+     - scan stitch stage
    * - ``pld_top.upf``, ``pld_lane.upf``
      - the two power domains, the clamps as isolation with each clamp gate
        and pass net named as in the final netlist, and the power states
@@ -80,7 +88,7 @@ Resets
    synchronized inside. ``rst_n`` must stay low for at least 16 cycles of
    ``clk`` and ``pm_rst_n`` for at least 4 cycles of ``pm_clk``. Either can
    be asserted alone. At power-on ``rst_n`` must stay low until ``pm_rst_n``
-   has been low for 4 cycles of ``pm_clk``, about 57 cycles of ``clk``,
+   has been low for 4 cycles of ``pm_clk`` (40 ns, 56 cycles of ``clk``),
    because the core reads flags of the ``pm_clk`` domain as it leaves reset.
 
 Fill stream source
@@ -93,9 +101,22 @@ Power manager
    The power manager follows the four-phase handshake of "Anthracite-PLD
    interface", section "Power handshake".
 
-   * It raises ``pm_req`` only while ``pm_ack`` is 0.
+   * It raises ``pm_req`` only while ``pm_ack`` is 0, and holds it high
+     until ``pm_ack`` is 1.
    * It switches VDD_DEC off only while ``pm_ack`` is 1.
    * It lowers ``pm_req`` only while VDD_DEC is on and stable.
+   * It drives ``pm_req`` from a register on ``pm_clk``, and ``pm_clk``
+     runs whenever the engine is used.
+   * If VDD_DEC is off when ``rst_n`` is released, it holds ``pm_req`` at 1,
+     since with ``pm_req`` = 0 the lanes power up from the seventh ``clk``
+     edge after the release.
+
+   A power-down has no upper bound in time, because the drain waits for
+   the fill source to finish its open packet and for every open query to
+   end. After ``pm_req`` falls, ``pm_ack`` falls at the third ``pm_clk``
+   edge after the power-up's edge S + 25 ("Anthracite-PLD interface",
+   section "Power handshake"). "Stable" is the board regulator's own
+   settled state, which this block does not sense.
 
 Scan controls
    ``scan_en`` and ``scan_mode`` must be 0 in functional use.
@@ -103,12 +124,18 @@ Scan controls
 Port budgets
 ------------
 
-The budgets below are the external delays in our constraints, measured
-from the clock at the engine's pins. An input delay is the latest arrival
+The budgets below are the external delays in our constraints. They count
+from the clock's mean arrival at the port registers, not from the clock
+pin: the constraints take that arrival from the built tree through the
+sign-off command's helper ``at_mean_arrival``, which they source from its
+installation (``/opt/signoff/sdc.tcl``). The chip must therefore time the
+block's ports against its clock advanced by the insertion delay below, or
+replace the helper with its own reference. Before the tree is built the
+helper gives the clock pin itself. An input delay is the latest arrival
 after the edge, and an output delay is the time the receiver needs before
 the next edge. The earliest arrival and the hold requirement outside are
 both 0. Every port is driven by a BUFx2_ASAP7_75t_R and loaded with 5 fF in
-our timing.
+our timing, which the chip's own drivers and loads replace.
 
 .. list-table::
    :header-rows: 1
@@ -133,18 +160,59 @@ our timing.
      - ``clk``
      -
      - 360 ps
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``scan_mode``
+     - ``clk``
+     - 142 ps in func and lanes_off, 285 ps in shift
+     - 142 ps in func and lanes_off, 285 ps in shift
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``pm_clk``
+     - 285 ps in shift
+     - 285 ps in shift
+   * - ``rst_n``, ``pm_rst_n``
+     - none
+     - asynchronous: at most 714 ps from the pin to the first synchronizer
+       stage
+     -
 
 Every port has a register next to it, so these paths hold only the port
-wiring and one flop inside.
+wiring and one flop inside. The west port registers stand in a strip along
+the west edge and the east ones in the east region, and every one of them
+lies within 30 ps of the group's mean clock arrival at SS and at FF.
+
+.. list-table:: Clock insertion delay to the port registers, final layout
+   :header-rows: 1
+
+   * - corner
+     - mean arrival after the ``clk`` pin
+   * - SS (0.63 V, 100 C)
+     - 660 ps
+   * - FF
+     - 386 ps
+
+The typical corner was not measured. The figures are the flow's own
+reports of the final top (run record "Top clock entry, lane gates and port
+registers"). The Liberty views of the top include this insertion in their
+arcs.
+
+Pins
+----
+
+Signal pins stand only along the spine, on the west and east edges between
+y = 149 and 246 µm, on M4 and M6 on every second track. ``clk`` is on M7 on
+the north edge. The supply pins are on M9, one under each bump pad. The
+top's LEF closes every layer that the top uses over the whole block.
 
 Bumps and supplies
 ------------------
 
-The block takes three supplies, VDD and VDD_DEC at the same voltage and
-VSS. The first-cut bump array is 128 bumps on a 50 µm pitch with 16 µm
-pads: 16 VDD, 48 VDD_DEC and 64 VSS. VDD_DEC and VSS bumps lie over the
-lanes, VDD and VSS bumps over the spine. Positions and the grid are given
-in "Anthracite-PLD plan", section "Power grid and bumps".
+The block takes three supplies, VDD and VDD_DEC at the same voltage
+(0.70 V nominal, 0.63 to 0.77 V over the corners) and VSS. The bump array
+is 130 bumps on a 50 µm pitch with 16 µm pads: 17 VDD, 48 VDD_DEC and 65
+VSS. VDD_DEC and VSS bumps lie over the lanes, VDD and VSS bumps over the
+spine, and no pad crosses a channel or a lane-spine edge. ``make handoff``
+copies the bump table (``bumps.csv``, net and centre of each pad). The map
+and the static drop of each rail are in "Anthracite-PLD static IR drop",
+and the grid in "Anthracite-PLD plan", section "Power grid and bumps".
 
 Switched rail and isolation
 ---------------------------

@@ -428,7 +428,12 @@ Ports of ``pld_top``
      - width
      - clock
      - edge
-   * - ``clk``, ``rst_n``
+   * - ``clk``
+     - in
+     - 1
+     -
+     - north
+   * - ``rst_n``
      - in
      - 1
      -
@@ -498,15 +503,25 @@ Ports of ``pld_top``
      - 1
      - clk
      - west
-   * - ``scan_in``
+   * - ``scan_in[7:0]``
      - in
-     - 9
+     - 8
      - clk
      - west
-   * - ``scan_out``
+   * - ``scan_in[8]``
+     - in
+     - 1
+     - pm_clk
+     - west
+   * - ``scan_out[7:0]``
      - out
-     - 9
+     - 8
      - clk
+     - west
+   * - ``scan_out[8]``
+     - out
+     - 1
+     - pm_clk
      - west
 
 Every port has a register next to it. ``scan_mode`` = 1 enables every

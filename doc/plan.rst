@@ -546,7 +546,7 @@ Top
   command tap, the two lane clock gates, clamps and result registers), to
   the east port registers.
 * The 1,056 east pins use M4 and M6 on every second track (96 nm and
-  128 nm), which needs about 58 µm of the spine's 100.8 µm. The 351 west pins
+  128 nm), which needs about 58 µm of the spine's 100.8 µm. The 350 west pins
   use the same layers.
 * The top routes signals on M1 to M7, mostly M2, M4 and M6 along the spine.
   M8 and M9 carry the top grid.

@@ -207,5 +207,5 @@ $(TOP_ABSTRACT)/pld_top.lef $(TOP_ABSTRACT)/pld_top_slow.lib &: $(TOP_ABSTRACT)/
 	$(call top_abstract,slow,SS,$(TOP_LANE_LIB_slow))
 $(TOP_ABSTRACT)/pld_top_fast.lib: $(TOP_ABSTRACT)/pld_top_func.sdc
 	$(call top_abstract,fast,FF,$(TOP_LANE_LIB_fast))
-$(TOP_ABSTRACT)/pld_top_typical.lib: $(TOP_ABSTRACT)/pld_top_func.sdc
+$(TOP_ABSTRACT)/pld_top_typical.lib: $(TOP_ABSTRACT)/pld_top_func.sdc $(LANE_ABSTRACT)/pld_lane_typical.lib
 	$(call top_abstract,typical,TT,$(LANE_ABSTRACT)/pld_lane_typical.lib)
