@@ -214,6 +214,19 @@ copies the bump table (``bumps.csv``, net and centre of each pad). The map
 and the static drop of each rail are in "Anthracite-PLD static IR drop",
 and the grid in "Anthracite-PLD plan", section "Power grid and bumps".
 
+Power
+-----
+
+At the typical corner the block draws 684 mW in the peak workload, every
+lane decoding and skipping while the fill writes every cycle: 80.2 mW in
+each lane with its SRAMs (642 mW on VDD_DEC) and 42.2 mW in the top's
+cells on VDD. Standard cells alone draw 223.8 mW at peak and 29.4 mW idle
+(lanes powered, clocks running, no queries), 13.1% of peak. With the lanes
+off, the board's regulator has switched VDD_DEC off, and the top's own
+draw in that state was not measured. The figures are from run record "Top sign-off,
+fourth whole run" (the sign-off power check and ``make check-idle-power``),
+with each SRAM counted at the specification's 4 mW or 2 mW.
+
 Switched rail and isolation
 ---------------------------
 
@@ -253,8 +266,11 @@ reset).
 Status of the views
 -------------------
 
-Both levels are routed and streamed to GDS, and ``make handoff`` builds
-every view above from a clean checkout. The lane is signed off. The top is
-not signed off yet, and the items still open are listed in the README and
-in ``signoff/pending``. The Liberty views of the lane rest on a typical-only
-SRAM model, so the top's timing figures across the lanes are estimates.
+Both levels are routed and streamed to GDS, and ``make handoff`` built
+every view above from a clean checkout of commit aae593d in run record
+"Top sign-off, fourth whole run", but for the bump, pin and scan chain
+tables, which the hand-off has copied since. The lane is signed off (SIGNOFF PASS).
+The top ends SIGNOFF OPEN with its mutant check as the one open item,
+listed in the README and in ``signoff/pending``. The Liberty views of the
+lane rest on a typical-only SRAM model, so the top's timing figures across
+the lanes are estimates.

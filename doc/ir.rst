@@ -22,7 +22,7 @@ The drop is static, at the power of the peak workload at the typical
 corner, where every lane decodes and skips while the fill writes every
 cycle, and each 256x128 SRAM counts as 4 mW and each 256x64 as 2 mW, active
 every cycle. The top takes each lane as one load of the 80.23 mW of the
-lane's own run (642 mW on VDD_DEC, 42.8 mW of spine cells on VDD, 685 mW
+lane's own run (642 mW on VDD_DEC, 42.2 mW of spine cells on VDD, 684 mW
 in all), and feeds each net at its bumps, at four points along every M9
 strap under a pad (152 points on VDD, 432 on VDD_DEC and 580 on VSS). The
 lane is fed at its 84 M6 pin shapes of each net, taken as ideal.
@@ -30,8 +30,8 @@ lane is fed at its 84 M6 pin shapes of each net, taken as ideal.
 Results
 -------
 
-All figures are from run record "Top sign-off, third whole run", on commit
-161f7cb, at the peak workload.
+All figures are from run record "Top sign-off, fourth whole run", on commit
+aae593d, at the peak workload.
 
 .. list-table:: Worst static drop of each net
    :header-rows: 1
@@ -43,8 +43,8 @@ All figures are from run record "Top sign-off, third whole run", on commit
      - level's share
    * - top
      - VDD
-     - 1.150% (8.05 mV)
-     - ``hold46949`` at the west edge of the spine (1.593, 170.910)
+     - 0.919% (6.43 mV)
+     - ``hold29392`` at the west edge of the spine (2.835, 164.430)
      - 2.0%
    * - top
      - VDD_DEC
@@ -53,7 +53,7 @@ All figures are from run record "Top sign-off, third whole run", on commit
      - 2.0%
    * - top
      - VSS
-     - 1.678% (11.74 mV)
+     - 1.677% (11.74 mV)
      - the supply node of ``u_lane4`` (106.272, 111.244)
      - 2.0%
    * - lane
@@ -77,8 +77,8 @@ All figures are from run record "Top sign-off, third whole run", on commit
      - limit
    * - VDD
      - top VDD
-     - 1.150%
-     - 1.437%
+     - 0.919%
+     - 1.149%
      - 3%
    * - VDD_DEC
      - top VDD_DEC and lane VDD
@@ -88,8 +88,16 @@ All figures are from run record "Top sign-off, third whole run", on commit
    * - VSS
      - top VSS and lane VSS
      - 1.935%
-     - 2.419%
+     - 2.418%
      - 3%
+
+``make check-ir`` took these sums from both levels' reports in the same
+run::
+
+  VDD      sum      0.919%, at 1.25 times 1.149% against 3%: PASS
+  VDD_DEC  sum      1.711%, at 1.25 times 2.138% against 3%: PASS
+  VSS      sum      1.935%, at 1.25 times 2.418% against 3%: PASS
+  drop per rail: PASS
 
 Every rail is within the limit. VSS has the least margin, 0.58 points at
 1.25 times peak. A static drop scales with the current, so each figure at
@@ -101,21 +109,19 @@ lane's report gives::
   drop/VDD  pass  0.27071 % (at most 0.4), 1.89 mV at clkbuf_4_8__f_clk (100.386, 23.49)
   drop/VSS  pass  0.25729 % (at most 0.4), 1.8 mV at clkbuf_4_12__f_clk (126.684, 40.5)
 
-and the top's run printed::
+and the top's report gives::
 
-  PASS  ir           3 of 3 items passed, 5173 s
-        note: static, with ideal supplies: VDD at the 152 points of power.sources; VDD_DEC at the 432 points of power.sources; VSS at the 580 points of power.sources
+  drop/VDD      pass  0.919 % (at most 2), 6.43 mV at hold29392 (2.835, 164.43)
+  drop/VDD_DEC  pass  1.44 % (at most 2), 10.1 mV at u_lane3 (761.184, 283.604)
+  drop/VSS      pass  1.6774 % (at most 2), 11.7 mV at u_lane4 (106.272, 111.244)
 
-The top's report of the run was left empty, so its three items exist only
-as the run's drop tables and analysis logs (``Percentage drop  : 1.15 %``,
-``1.44 %`` and ``1.68 %``). The top's figures above are read from those
-tables by the same script that draws the maps, which gives the lane's two
-items to the last digit.
+The tables above give the same figures, read from the run's drop tables by
+the script that draws the maps, with one more digit.
 
 Each lane is one node in the top's tables. The lanes of the upper row sit
 at 1.415 to 1.440% on VDD_DEC and those of the lower row at 1.210 to
-1.306%. On VSS the west column is the worst, lane 4 at 1.678% and lane 0 at
-1.599%, and the other six lanes lie between 1.234 and 1.495%.
+1.306%. On VSS the west column is the worst, lane 4 at 1.677% and lane 0 at
+1.598%, and the other six lanes lie between 1.234 and 1.494%.
 
 Drop maps
 ---------
@@ -128,7 +134,7 @@ drawn as open squares and the worst node is ringed.
 
 .. figure:: ir_top_VDD.png
 
-   Top, VDD. The drop is highest at the west edge, about 60 µm from the
+   Top, VDD. The drop is highest at the west edge, about 66 µm from the
    nearest VDD bump (33.7, 222.3).
 
 .. figure:: ir_top_VDD_DEC.png
@@ -166,9 +172,6 @@ place, for example::
 Not checked
 -----------
 
-* ``make check-ir`` did not run on this run. The run ended without the
-  top's report, and the check reads the drops from both reports, so the
-  per-rail table above is the same sum taken by hand.
 * The drop is static only. No dynamic drop was analysed.
 * Current density is not judged. The sign-off run writes each segment's
   current beside the drop tables.

@@ -236,3 +236,12 @@ typical view only, so every slack that crosses a macro is an estimate.
      - 0
      - 0 router, deck passes
      - 684.7 mW at peak
+   * - Top sign-off, fourth whole run
+     - aae593d
+     - lane SIGNOFF PASS; top SIGNOFF OPEN (mutants); every own check passes
+     - sign-off +24.2, flat +13.4
+     - 0
+     - sign-off +8.6, flat +9.3
+     - 0
+     - 0 router, deck passes
+     - 8,251 um2 of cells, 684.1 mW at peak

@@ -11,85 +11,95 @@ switched rail VDD_DEC and enter the top through AND clamps.
 
 ![Routed top: eight lanes around the spine](doc/pld_top_routed.png)
 
-The picture is the final top of the run record "Top sign-off, second whole
-run", after its ECO stage (lanes as hardened blocks, the spine's signal
-wires on M2 to M7), drawn by `make doc-pictures`.
+The picture is the final top at commit aae593d, after its ECO stage (lanes
+as hardened blocks, the spine's signal wires on M2 to M7), drawn by
+`make doc-pictures`.
 
-The design is **not signed off**. Both levels are routed to GDS at full size
-at 714 ps with no router violation, and each has had whole sign-off runs.
-The lane passes, and the top's open items are listed below and in
-`signoff/pending`.
+The lane is **signed off**: SIGNOFF PASS, 28 checks, in the whole run of
+`make signoff` from a clean checkout of commit aae593d (run record "Top
+sign-off, fourth whole run"). The top is **not signed off**: in the same
+run it ends SIGNOFF OPEN: 28 checks passed and the mutant check is open,
+on `signoff/pending`. Every own check of `make signoff` passed. Both levels are routed to GDS at full size at 714 ps with
+no router violation.
 
 ## Targets
 
 Figures at the slow corner (SS) with 5% OCV and the specification's
-uncertainty, on extracted parasitics of the final layouts, unless the row
-says otherwise. Every figure that crosses an SRAM rests on its typical-only
-view and is an estimate.
+uncertainty, on extracted parasitics of the final layouts, from the run of
+`make signoff` at commit aae593d (run record "Top sign-off, fourth whole
+run") unless the row says otherwise. Every figure that crosses an SRAM rests
+on its typical-only view and is an estimate.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, lane | 714 ps | sign-off slack +17.0 ps setup, +9.3 ps hold over every mode and corner | "Lane sign-off, second whole run" (SIGNOFF PASS) |
-| core clock, top | 714 ps | sign-off slack, corners and electrical checks pass in every mode and corner; flow setup +6.4 ps, hold +26.2 ps at SS | "Top sign-off, second whole run" (run B) |
-| hold at FF | no negative slack | lane +9.4 ps, top +6.6 ps (flow) | as above |
-| flat timing, both levels | no negative slack | setup +8.3 ps, hold +6.5 ps over every mode and corner | `make flat-timing` at bc62be0 |
-| partition utilization | 63% | 62.0% of cells and macros after routing (63.7% with taps, sign-off) | "Lane sign-off, second whole run" |
-| channels between partitions | at most 12 um | 5.76 um | `make check-floorplan` |
-| SLVT share | at most 28% of cells | lane 23.2%, top 20.8% (fill and taps left out) | `make check-vt` at bc62be0 |
-| static IR drop | 3% a rail at 1.25 times peak (top 2.0%, lane 0.4% at peak) | lane 0.271% (sign-off); top VDD_DEC 1.44%, VSS 1.68%, VDD 1.15% at peak, read from the sign-off command's drop maps | "Lane sign-off, second whole run", "Top sign-off, second whole run" (run B) |
-| idle standard-cell power | at most 15% of peak | 13.3% (idle 29.9 mW, peak 224.4 mW, both levels) | `make check-idle-power` at bc62be0 |
-| forward skip | at most 18 cycles | 17 cycles | bench `test=skip_latency` |
-| engine rate | at least 7,200 postings per kcycle and unit of D | 7,928 (15,856 per kcycle at D = 2) | bench `test=workload` |
-| isolation | no unknown in the top with every lane output unknown, correct decode after power-up | no unknown in the top's 11,171 registers or outputs, decode correct on every lane after power returns, on the final netlists of both levels | `make xsim-isolation XSIM_STAGE=final` at bc62be0 |
-| cells | about 34,000 a lane, 25,000 in the top | lane 39,743 at D = 2, top 34,408 in synthesis | sign-off size check |
-| outline | lane utilization sets it | lane 212.544 x 146.880 um, die 867.456 x 394.560 um | plan, "Floorplan" |
+| target | specification | measured |
+|---|---|---|
+| core clock, lane | 714 ps | sign-off slack +17.0 ps setup, +9.3 ps hold over every mode and corner |
+| core clock, top | 714 ps | sign-off slack +24.2 ps setup, +8.6 ps hold over every mode and corner |
+| flat timing, both levels | no negative slack | setup +13.4 ps, hold +9.3 ps over every mode and corner (`make flat-timing`) |
+| port registers | within 30 ps of their mean arrival | within 11.6 ps at SS and 6.5 ps at FF, with insertion 660 ps at SS, 386 ps at FF (`make check-clocks`) |
+| partition utilization | 63% | 63.7% with taps (sign-off), 62.0% of cells and macros |
+| channels between partitions | at most 12 um | 5.76 um |
+| SLVT share | at most 28% of cells | lane 23.2%, top 16.6% (fill and taps left out, `make check-vt`) |
+| static IR drop | 3% a rail at 1.25 times peak (top 2.0%, lane 0.4% at peak) | at 1.25 times peak, VDD 1.149%, VDD_DEC 2.138%, VSS 2.418% over both levels (`make check-ir`). Sign-off: top VDD 0.919%, VDD_DEC 1.44%, VSS 1.677%, lane 0.271% and 0.257% at peak |
+| idle standard-cell power | at most 15% of peak | 13.1% (idle 29.4 mW, peak 223.8 mW, both levels, `make check-idle-power`) |
+| forward skip | at most 18 cycles | 17 cycles (bench `test=skip_latency`) |
+| engine rate | at least 7,200 postings per kcycle and unit of D | 7,928 (15,856 per kcycle at D = 2, bench `test=workload`) |
+| isolation | no unknown in the top with every lane output unknown, correct decode after power-up | no unknown in the top's 11,171 registers or outputs, decode correct on every lane after power returns, on the final netlists (`make xsim-isolation`) |
+| cells | about 300,000 placed cells, with estimates of 34,000 a lane, 25,000 in the top | 46,509 a lane and 57,836 in the top after routing, 429,908 in all (plan, "Size") |
+| outline | frozen at RTL freeze | lane 212.544 x 146.880 um (31,218 um2), die 867.456 x 394.560 um (342,263 um2) |
 
 The decode width is 2, the width whose lane comes nearest the cell estimate
 (run record "Lane synthesis and the decode width"). About 7,300 flops of
 the sampler, word ranks and word window stay at every width, so D = 2 is
-only 7 to 9% smaller than D = 4 and the lane stays 17% over the estimate.
+only 7 to 9% smaller than D = 4. With the clock tree, scan and repair, the
+engine holds 43% more placed cells than the specification's figure, and
+nothing was cut or padded to move it.
 
 ## Open items
 
-The lane is signed off (SIGNOFF PASS, run record "Top sign-off, second
-whole run" for its rerun on the current testbench). The top's last whole
-run (run B of that record) leaves these open, in `signoff/pending`:
+These are listed in `signoff/pending`:
 
-- The mutation check catches 25 of 30 mutants at the top, against 26. The
-  five survivors change nothing at a port: two SRAM enables stuck on give
-  idle reads that no output uses, the collector's slot 4 count register
-  reloads the value it holds, the pm_clk alive flag rises one cycle early
-  only while the request-low timer still holds, and a lane's fetch stop
-  needs an idle window that its four credits never leave. The command's
-  set-aside analysis did not run, the design being too large for it.
-- The drop per rail over both levels (own row `ir.per_rail`) has not been
-  checked on a finished report. By run B's drop maps it comes to about
-  2.14% on VDD_DEC and 1.44% on VDD at 1.25 times peak, against 3%.
-
-Run B ran on the layout before the ECO stage gave 16 input ports their
-buffers back. On the final layout after it, the command's electrical,
-timing, DRC, LVS, grid, routing, placement and macro checks pass, run on
-their own. Run B's drop, routing, levels,
-goals and record checks had not reported either, so `runs/signoff.csv`
-still holds the figures of the run before it (run record "Top sign-off,
-second whole run"). The drop figures above are read from its drop maps,
-and the own check of the drop per rail over both levels (`make check-ir`)
-has not run on them.
-
-The design review's row G1 covers the change to the top grid.
+- The mutation check catches 25 of 30 mutants at the top, against 26, with
+  the main testbench. Two survivors hold an SRAM enable on, which breaks
+  the interface's rule for enabling a macro. The four-state bench checks
+  that rule on every macro with a watcher bound into the macro models, but
+  the sign-off command's bench may not bind inside the design, and no port
+  shows an idle enable. Two are equivalent (a count reload of an unchanged
+  value, and the pm_clk alive flag one cycle early while the request-low
+  timer still blocks the power-up). The last, a lane's fetch stop, is
+  reached only by a descriptor whose count exceeds its postings, whose
+  result the interface leaves open (interface, "Stream window").
 
 Known weaknesses:
 
 - The lane's LEF closes M6 over the lane apart from its edges, so the top
   crosses the lanes on M7 only.
-- The UPF names the RTL clamps as the isolation, but synthesis flattens the
-  clamp modules, so those instance names exist only in the RTL.
+- A data payload for half 0 also waits for STOP and NOT_RESIDENT queries to
+  its lane that are accepted after its header, so a steady stream of those
+  can hold it (interface, "Flow control of the fill stream").
+- The clock's pin is on the north edge in the channel between lanes 1 and
+  2, not with the west ports; the chip's clock must reach it there
+  (integration notes, "Clocks").
+- `signoff run --release` passed on the lane (SIGNOFF PASS, 29 checks) and
+  was not run on the top, whose mutant check is open. Release 1.0 is not
+  made.
+- Later commits than aae593d change documents, run records and the
+  hand-off copy list only.
 
-The RTL is frozen at commit e1c1979. The outline that the lane's
-utilization gives is a lane of 212.544 x 146.880 um and a die of 867.456 x
-394.560 um.
+The design review (doc/design_review.rst) has a row for each fault found
+in the plan and the routed design, with its fix and the run that covers it.
+The RTL was frozen at commit e1c1979. The fill and query port data
+registers lost their reset after the freeze (design review row H2).
 
 ## Building and testing
+
+The flow needs the machine's EDA tools, which tools/README.rst lists with
+their versions and the step each one runs, OpenROAD's viewer, KLayout's
+Python module, Verilator and Python 3.11 or later. The constraints source
+the sign-off command's SDC helper from its installation in /opt/signoff.
+Two variables must be set, as `.ci/run` sets them: `FLOW_HOME`, the
+OpenROAD flow scripts' folder that holds the ASAP7 platform
+(/opt/orfs/flow), and `PYTHON_EXE`, a Python with KLayout's module
+(/opt/eda/bin/python3).
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench, coverage and mutant checks at both levels
@@ -102,8 +112,10 @@ shift simulation through every chain. It ends with a line of passed and
 failed checks.
 
 `make signoff` builds both levels and their hand-off views from this
-checkout, runs the sign-off command on the lane and then on the top, and
-then the project's own checks of what the command does not measure.
+checkout, runs the sign-off command on the lane and then on the top with
+`--record`, and then the project's own checks of what the command does not
+measure. It took 2 h 42 min at `SIGNOFF_JOBS=12` (the default is 10) and
+about 18 GB of disk.
 
 | target | what it does |
 |---|---|
@@ -115,11 +127,12 @@ then the project's own checks of what the command does not measure.
 | `make check-clocks` | skew, insertion delay and clock-pin slew by level, mode and corner |
 | `make flat-timing` | the top and its eight lanes timed flat, every mode and corner |
 | `make check-ir`, `make check-idle-power` | drop per rail over both levels, idle against peak power |
+| `make check-upf` | each level's UPF against its final netlist: clamp gates, pass nets and every lane output |
 | `make xsim`, `make scan-shift` | the four-state and scan shift simulations |
 | `make check-floorplan`, `make check-slack`, `make check-vt` | the floorplan, slack and SLVT checks |
 | `make equiv` | the last netlists against the RTL |
 | `make synth-counts` | the lane at D = 2, 3 and 4 |
-| `make doc-pictures` | the pictures in doc/ |
+| `make doc-pictures`, `make doc-ir` | the layout pictures and the drop maps in doc/ |
 
 The project needs the machine's sign-off command `signoff`; only its
 verdict SIGNOFF PASS counts as signed off. The tools for synthesis, layout,
