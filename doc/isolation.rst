@@ -85,6 +85,10 @@ error in 8 s. Its log, with the build folder left out of the paths::
     isolation: rail off for 330 cycles, lane outputs forced for 300, 11171 top registers watched
   PASS xsim-isolation netlist: 8 s, exit 0, log .../xsim/isolation_netlist/sim.log
 
+The same check ran again in ``make signoff`` on a clean checkout of commit
+aae593d (run record "Top sign-off, fourth whole run"), whose top netlist
+is the same, and passed with the same lines in 8 s.
+
 No line reported an unknown top register, before the forces, while they
 held or after power-up. The log prints the streams of lane 0 only, and
 those of the other seven lanes matched the list as well.
