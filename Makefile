@@ -317,17 +317,52 @@ check-vt: $(LANE)/$(VT_STAGE)/pld_lane.v $(BUILD)/pld_top/$(VT_STAGE)/pld_top.v
 # every corner holds the same wires.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
-.PHONY: handoff
-handoff: lane-gds lane-abstract top-gds top-abstract
+
+# PLAIN CONSTRAINTS
+# Each mode's SDC is read on the final layout with its extracted wires and
+# the tree built, and written back out as the timer holds it, so that every
+# port budget names its reference register pin and the file needs no helper.
+# The register nearest the mean arrival is another one at each corner, so
+# each corner has a file of its own. A second session times the written file
+# alone, and the slack through every input and at every endpoint must match
+# the first session's within 0.1 ps. The CHECK_ variables name the layouts
+# that are read, and PLAIN_SDC the folder that is written.
+PLAIN_SDC ?= $(BUILD)/plain_sdc
+PLAIN_SDC_INPUTS := flow/checks/sdc_timing.tcl flow/checks/sdc_write.tcl flow/checks/sdc_read.tcl \
+  scripts/check_plain_sdc.py
+LANE_PLAIN_SDC := $(foreach mode,$(LANE_MODES),$(HANDOFF_CORNERS:%=$(PLAIN_SDC)/pld_lane/pld_lane_$(mode)_%.sdc))
+TOP_PLAIN_SDC := $(foreach mode,$(TOP_MODES),$(HANDOFF_CORNERS:%=$(PLAIN_SDC)/pld_top/pld_top_$(mode)_%.sdc))
+stem_corner = $(lastword $(subst _, ,$(1)))
+stem_mode = $(patsubst %_$(call stem_corner,$(1)),%,$(1))
+
+# $(1) level, $(2) mode, $(3) corner, $(4) database, $(5) SPEF, $(6) Liberty
+define plain_sdc
+	@$(call check_inputs,$(4) $(5) $(6))
+	$(call check_session,$(1),flow/checks/sdc_write.tcl,$(4),$(3),$(2),constraints/$(1)_$(2).sdc,$(5),$(@D),$(6))
+	$(call check_session,$(1),flow/checks/sdc_read.tcl,$(4),$(3),$(2),$@,$(5),$(@D),$(6))
+	@python3 scripts/check_plain_sdc.py --label "$(1) $(2) at $(3)" --sdc $@ --original $(@D)/original_$(2)_$(3) \
+	  --written $(@D)/written_$(2)_$(3) --report $(@D)/compare_$(2)_$(3).txt
+endef
+$(PLAIN_SDC)/pld_lane/pld_lane_%.sdc: $(CHECK_LANE_DB) $(LANE_MODES:%=constraints/pld_lane_%.sdc) $(PLAIN_SDC_INPUTS)
+	$(call plain_sdc,pld_lane,$(call stem_mode,$*),$(call stem_corner,$*),$(CHECK_LANE_DB),$(CHECK_LANE_SPEF), \
+	  $(LIBS_$(call stem_corner,$*)))
+$(PLAIN_SDC)/pld_top/pld_top_%.sdc: $(CHECK_TOP_DB) $(foreach corner,$(HANDOFF_CORNERS),$(CHECK_LANE_VIEW_$(corner))) \
+  $(TOP_MODES:%=constraints/pld_top_%.sdc) constraints/pld_top_modes.tcl $(PLAIN_SDC_INPUTS)
+	$(call plain_sdc,pld_top,$(call stem_mode,$*),$(call stem_corner,$*),$(CHECK_TOP_DB),$(CHECK_TOP_SPEF), \
+	  $(call top_check_libs,$(call stem_corner,$*)))
+
+.PHONY: handoff plain-sdc
+plain-sdc: $(LANE_PLAIN_SDC) $(TOP_PLAIN_SDC)
+	@cat $(PLAIN_SDC)/pld_lane/compare_*.txt $(PLAIN_SDC)/pld_top/compare_*.txt | grep -v '^pld_.* plain constraints: PASS$$'
+
+handoff: lane-gds lane-abstract top-gds top-abstract $(LANE_PLAIN_SDC) $(TOP_PLAIN_SDC)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/pld_lane $(HANDOFF)/pld_top
 	cp $(LANE)/final/pld_lane.gds $(LANE)/final/pld_lane.v \
 	  $(LANE_ABSTRACT)/pld_lane.lef $(LANE_ABSTRACT)/pld_lane_slow.lib $(LANE_ABSTRACT)/pld_lane_typical.lib \
-	  $(LANE_ABSTRACT)/pld_lane_fast.lib constraints/pld_lane_func.sdc constraints/pld_lane_shift.sdc \
-	  upf/pld_lane.upf $(HANDOFF)/pld_lane/
-	cp $(TOP)/final/pld_top.gds $(TOP)/final/pld_top.v \
-	  constraints/pld_top_func.sdc constraints/pld_top_lanes_off.sdc constraints/pld_top_shift.sdc \
-	  constraints/pld_top_modes.tcl upf/pld_top.upf $(TOP)/abstract/pld_top.lef $(TOP)/abstract/pld_top_slow.lib \
+	  $(LANE_ABSTRACT)/pld_lane_fast.lib $(LANE_PLAIN_SDC) upf/pld_lane.upf $(HANDOFF)/pld_lane/
+	cp $(TOP)/final/pld_top.gds $(TOP)/final/pld_top.v $(TOP_PLAIN_SDC) \
+	  upf/pld_top.upf $(TOP)/abstract/pld_top.lef $(TOP)/abstract/pld_top_slow.lib \
 	  $(TOP)/abstract/pld_top_typical.lib $(TOP)/abstract/pld_top_fast.lib $(HANDOFF)/pld_top/
 	cp $(TOP)/floorplan/bumps.csv $(TOP)/floorplan/pins.csv $(TOP)/stitch/scan_chains.txt $(HANDOFF)/pld_top/
 	cp $(LANE)/stitch/scan_chains.txt $(HANDOFF)/pld_lane/
@@ -341,13 +376,16 @@ handoff: lane-gds lane-abstract top-gds top-abstract
 # Both levels from this checkout to GDS, the sign-off command on each, lane
 # first, and the project's own checks of what the command does not measure.
 # Every step runs, and the target fails if any one failed. Each run records
-# its figures in runs/signoff.csv.
+# its figures in runs/signoff.csv. RELEASE=1 applies the release bars
+# instead, and such a run compares its figures with runs/signoff.csv
+# without writing it.
 SIGNOFF_JOBS ?= 10
+SIGNOFF_FLAGS := $(if $(RELEASE),--release,--record)
 .PHONY: signoff
 signoff: handoff
 	status=0; \
-	signoff run signoff/pld_lane.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	signoff run signoff/pld_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/pld_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/pld_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for target in check-floorplan check-slack check-vt equiv xsim xsim-netbench scan-shift check-clocks flat-timing \
 	  check-ir check-idle-power check-upf; do \
 	  $(MAKE) $$target EQUIV_STAGE=final XSIM_STAGE=final SCAN_SHIFT_STAGE=final || status=1; \

@@ -53,11 +53,21 @@ file comes from the final layout of its level, after the top's ECO stage.
      - extracted parasitics; the kit has one extraction deck, so the three
        corners' files hold the same wires
      - lane route stage and top ECO stage (``extract_parasitics``)
-   * - ``pld_top_func.sdc``, ``pld_top_lanes_off.sdc``,
-       ``pld_top_shift.sdc``, ``pld_top_modes.tcl``; ``pld_lane_func.sdc``,
-       ``pld_lane_shift.sdc``
-     - constraints of each mode, in ps and fF
-     - ``constraints/``
+   * - ``pld_top_func_slow.sdc`` and the same for the modes
+       ``lanes_off`` and ``shift`` and the corners ``typical`` and
+       ``fast``; ``pld_lane_func_slow.sdc`` and the same for ``shift``
+       and the other corners
+     - plain constraints of each mode at each corner, in ps and fF, with
+       every port budget's reference register named by its clock pin;
+       no file is sourced and no helper is called
+     - ``make plain-sdc``: the mode's SDC from ``constraints/`` is read
+       on the final layout with its SPEF and the clock tree built, and
+       written out with ``write_sdc`` (``flow/checks/sdc_write.tcl``).
+       A second session times the written file alone
+       (``sdc_read.tcl``), and ``scripts/check_plain_sdc.py`` fails the
+       file unless the worst and total setup and hold slack, the slack
+       through every input and at every endpoint and the count of
+       unconstrained endpoints match the first session within 0.1 ps
    * - ``bumps.csv``, ``pins.csv``
      - the top's bump pads (net and centre) and signal pins (edge, layer
        and place)
@@ -125,15 +135,38 @@ Port budgets
 ------------
 
 The budgets below are the external delays in our constraints. They count
-from the clock's mean arrival at the port registers, not from the clock
-pin: the constraints take that arrival from the built tree through the
-sign-off command's helper ``at_mean_arrival``, which they source from its
-installation (``/opt/signoff/sdc.tcl``). The chip must therefore time the
-block's ports against its clock advanced by the insertion delay below, or
-replace the helper with its own reference. Before the tree is built the
-helper gives the clock pin itself. An input delay is the latest arrival
-after the edge, and an output delay is the time the receiver needs before
-the next edge. The earliest arrival and the hold requirement outside are
+from the clock's arrival at one reference register, not from the clock
+pin. The reference is the register whose arrival is nearest the mean
+arrival of all the block's registers on that clock, found on the built
+tree by the sign-off command's helper ``at_mean_arrival``. The hand-off
+SDC names that register's clock pin in every port delay
+(``-reference_pin``), so the chip's timer needs no helper and counts each
+budget from the block's own tree. The register nearest the mean is
+another one at each corner, so each mode has a file for each corner. In
+every mode of a level it is the same register at a given corner:
+
+.. list-table:: Reference pins of the ``clk`` budgets
+   :header-rows: 1
+
+   * - corner
+     - ``pld_top``
+     - ``pld_lane``
+   * - SS
+     - ``u_desc_table.stage_base_q[0][30]$_SDFFE_PP0P_/CLK``
+     - ``f_data[184]$_DFFE_PP_/CLK``
+   * - TT
+     - ``u_relay1.lane_cmd_base[8]$_SDFFE_PP0P_/CLK``
+     - ``u_rank.w1_bits[52]$_DFFE_PP_/CLK``
+   * - FF
+     - ``u_collect.stage_data_q[59]$_SDFFE_PP0P_/CLK``
+     - ``u_rank.w1_bits[216]$_DFFE_PP_/CLK``
+
+The ``pm_clk`` budgets of the top count from
+``u_power_seq.pm_alive_q$_DFF_P_/CLK`` at every corner. The pins are those
+that ``make plain-sdc`` wrote on the layouts of the run record "Top
+sign-off, fourth whole run" (commit aae593d). An input delay is the latest
+arrival after the edge, and an output delay is the time the receiver needs
+before the next edge. The earliest arrival and the hold requirement outside are
 both 0. Every port is driven by a BUFx2_ASAP7_75t_R and loaded with 5 fF in
 our timing, which the chip's own drivers and loads replace.
 
@@ -160,14 +193,18 @@ our timing, which the chip's own drivers and loads replace.
      - ``clk``
      -
      - 360 ps
-   * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``scan_mode``
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``clk``
-     - 142 ps in func and lanes_off, 285 ps in shift
-     - 142 ps in func and lanes_off, 285 ps in shift
+     - a fifth of the period: 142.8 ps in func and lanes_off, 2 ns in shift
+     - a fifth of the period: 142.8 ps in func and lanes_off, 2 ns in shift
    * - ``scan_in[8]``, ``scan_out[8]``
      - ``pm_clk``
-     - 285 ps in shift
-     - 285 ps in shift
+     - 2 ns in every mode
+     - 2 ns in every mode
+   * - ``scan_en``, ``scan_mode``
+     - none
+     - held by case analysis, 0 in func and lanes_off, 1 in shift
+     -
    * - ``rst_n``, ``pm_rst_n``
      - none
      - asynchronous: at most 714 ps from the pin to the first synchronizer
@@ -177,22 +214,33 @@ our timing, which the chip's own drivers and loads replace.
 Every port has a register next to it, so these paths hold only the port
 wiring and one flop inside. The west port registers stand in a strip along
 the west edge and the east ones in the east region, and every one of them
-lies within 30 ps of the group's mean clock arrival at SS and at FF.
+lies within 30 ps of the group's mean clock arrival at SS, TT and FF.
 
-.. list-table:: Clock insertion delay to the port registers, final layout
+.. list-table:: Clock insertion delay of ``clk``, mean arrival after the ``clk`` pin, final layout
    :header-rows: 1
 
    * - corner
-     - mean arrival after the ``clk`` pin
+     - ``pld_top`` port registers
+     - ``pld_top`` all registers (budget reference)
+     - ``pld_lane`` all registers (budget reference)
    * - SS (0.63 V, 100 C)
      - 660 ps
-   * - FF
+     - 665 ps
+     - 255 ps
+   * - TT (0.70 V, 25 C)
+     - 484 ps
+     - 487 ps
+     - 191 ps
+   * - FF (0.77 V, 0 C)
      - 386 ps
+     - 387 ps
+     - 154 ps
 
-The typical corner was not measured. The figures are the flow's own
-reports of the final top (run record "Top clock entry, lane gates and port
-registers"). The Liberty views of the top include this insertion in their
-arcs.
+The figures are from ``make check-clocks`` on the layouts of the run record
+"Top sign-off, fourth whole run" (commit aae593d), where no port register
+lies more than 11.6 ps from the port registers' mean at SS, 8.6 ps at TT
+and 6.5 ps at FF. The Liberty views of the top include this insertion in
+their arcs.
 
 Pins
 ----
@@ -269,7 +317,10 @@ Status of the views
 Both levels are routed and streamed to GDS, and ``make handoff`` built
 every view above from a clean checkout of commit aae593d in run record
 "Top sign-off, fourth whole run", but for the bump, pin and scan chain
-tables, which the hand-off has copied since. The lane is signed off (SIGNOFF PASS).
+tables, which the hand-off has copied since, and the plain constraints,
+which ``make plain-sdc`` wrote since from that run's layouts and which
+passed their comparison in every mode at every corner. The lane is signed
+off (SIGNOFF PASS).
 The top ends SIGNOFF OPEN with its mutant check as the one open item,
 listed in the README and in ``signoff/pending``. The Liberty views of the
 lane rest on a typical-only SRAM model, so the top's timing figures across

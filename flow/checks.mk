@@ -10,6 +10,7 @@ CHECK_TOP_NETLIST ?= $(TOP)/final/pld_top.v
 CHECK_TOP_SPEF ?= $(TOP)/final/pld_top.spef
 CHECK_LANE_VIEW_slow ?= $(TOP_LANE_LIB_slow)
 CHECK_LANE_VIEW_fast ?= $(TOP_LANE_LIB_fast)
+CHECK_LANE_VIEW_typical ?= $(LANE_ABSTRACT)/pld_lane_typical.lib
 CHECK_CORNERS := slow fast
 LANE_MODES := func shift
 TOP_MODES := func lanes_off shift
@@ -36,36 +37,40 @@ endef
 
 # CLOCKS
 # Skew and insertion delay of each clock, the port register window of the top
-# and the slew at every clock tree pin, in every mode at both corners. The
-# west and east port registers must lie within 30 ps of their mean arrival.
+# and the slew at every clock tree pin, in every mode at the slow, typical
+# and fast corners. The west and east port registers must lie within 30 ps
+# of their mean arrival.
 CLOCK_CHECK_DIR := $(CHECKS)/clocks
+CLOCK_CORNERS := slow typical fast
 PORT_WINDOW_PS ?= 30
 check-clocks: check-clocks-lane check-clocks-top
 
 check-clocks-lane:
 	@$(call check_inputs,$(CHECK_LANE_DB) $(CHECK_LANE_SPEF))
 	@rm -rf $(CLOCK_CHECK_DIR)/pld_lane
-	$(foreach mode,$(LANE_MODES),$(foreach corner,$(CHECK_CORNERS), \
+	$(foreach mode,$(LANE_MODES),$(foreach corner,$(CLOCK_CORNERS), \
 	  $(call check_session,pld_lane,flow/checks/clocks.tcl,$(CHECK_LANE_DB),$(corner),$(mode), \
 	    constraints/pld_lane_$(mode).sdc,$(CHECK_LANE_SPEF),$(CLOCK_CHECK_DIR)/pld_lane,$(LIBS_$(corner)))))
 	@python3 scripts/check_clocks.py --level pld_lane --dir $(CLOCK_CHECK_DIR)/pld_lane --modes $(LANE_MODES) \
-	  --corners $(CHECK_CORNERS) --libs $(LIBS_slow) --libs $(LIBS_fast) --report $(CLOCK_CHECK_DIR)/pld_lane.txt
+	  --corners $(CLOCK_CORNERS) $(foreach corner,$(CLOCK_CORNERS),--libs $(LIBS_$(corner))) \
+	  --report $(CLOCK_CHECK_DIR)/pld_lane.txt
 
 check-clocks-top:
-	@$(call check_inputs,$(CHECK_TOP_DB) $(CHECK_TOP_SPEF) $(CHECK_LANE_VIEW_slow) $(CHECK_LANE_VIEW_fast))
+	@$(call check_inputs,$(CHECK_TOP_DB) $(CHECK_TOP_SPEF) $(foreach corner,$(CLOCK_CORNERS),$(CHECK_LANE_VIEW_$(corner))))
 	@rm -rf $(CLOCK_CHECK_DIR)/pld_top
-	$(foreach mode,$(TOP_MODES),$(foreach corner,$(CHECK_CORNERS), \
+	$(foreach mode,$(TOP_MODES),$(foreach corner,$(CLOCK_CORNERS), \
 	  $(call check_session,pld_top,flow/checks/clocks.tcl,$(CHECK_TOP_DB),$(corner),$(mode), \
 	    constraints/pld_top_$(mode).sdc,$(CHECK_TOP_SPEF),$(CLOCK_CHECK_DIR)/pld_top, \
 	    $(call top_check_libs,$(corner)))))
 	@python3 scripts/check_clocks.py --level pld_top --dir $(CLOCK_CHECK_DIR)/pld_top --modes $(TOP_MODES) \
-	  --corners $(CHECK_CORNERS) --libs $(call top_check_libs,slow) --libs $(call top_check_libs,fast) \
+	  --corners $(CLOCK_CORNERS) $(foreach corner,$(CLOCK_CORNERS),--libs $(call top_check_libs,$(corner))) \
 	  --report $(CLOCK_CHECK_DIR)/pld_top.txt
 
 # The top sees each lane through its timing view, as the flow does.
 top_check_libs = $(call cell_libs,$(CELL_CORNER_$(1))) $(CHECK_LANE_VIEW_$(1))
 CELL_CORNER_slow := SS
 CELL_CORNER_fast := FF
+CELL_CORNER_typical := TT
 
 # FLAT TIMING
 # The top's routed netlist with the routed lane in every lane instance, each

@@ -74,7 +74,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--dir", required=True, type=Path, help="folder of the sessions' tables")
     parser.add_argument("--modes", nargs="+", required=True)
-    parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
     parser.add_argument("--libs", nargs="+", action="append", required=True,
                         help="Liberty files of one corner, given once for each corner in order")
     parser.add_argument("--report", required=True, type=Path)
@@ -150,7 +150,7 @@ def main():
                 for line in window.read_text().splitlines():
                     if line.startswith("over the"):
                         lines.append("  " + line)
-                    elif " west registers " in line or " east registers " in line \
+                    elif " port registers " in line or " west registers " in line or " east registers " in line \
                             or (" clock pin " in line and mode == args.modes[0]):
                         lines.append("  " + line.split(" ", 1)[1])
             elif args.level == "pld_top":
