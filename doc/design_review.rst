@@ -380,18 +380,22 @@ that runs only once the layout is routed.
    * - H6
      - Five top mutants survived the main bench (25 of 30 against 26): two
        SRAM enables stuck on, a collector count that reloads an unchanged
-       value, the pm_clk alive flag one cycle early and a lane's fetch stop.
+       value, the pm_clk alive flag one cycle early and a lane's stream
+       end taken while its stream is still open.
      - serious
      - The interface gives every output's value in every cycle, the rule
        for enabling a macro and the cycle at which a power-up starts after
        each reset, and the bench checks the outputs in every cycle and the
        power-up cycle after a ``pm_clk`` reset. The macro rule is checked
        by a watcher bound into the macro models, which the four-state runs
-       take and the sign-off bench may not hold. The count reload and the
-       early alive flag are equivalent, and the fetch stop needs a
-       descriptor whose count exceeds its postings. Still 25 of 30, listed
-       in ``signoff/pending``.
-     - sign-off mutants at both levels, ``make xsim-bench``
+       take and the sign-off bench may not hold. It fails on both SRAM
+       survivors in the command's own mutated design. These are the kind
+       of survivor that the command sets aside, but it does not try at
+       this size, so the pending row is a ``tool:`` row. The count reload
+       and the early alive flag are equivalent, and the early stream end
+       needs a descriptor whose count exceeds its postings. Still 25 of 30.
+     - sign-off mutants at both levels, ``make xsim-bench``, run record
+       "Top mutants and the set-aside rule"
    * - H7
      - With the clamps held at the lanes, setup at global route fell to
        -136.6 ps. Each chain's first top flop took lane 7's scan_out where
