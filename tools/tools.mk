@@ -21,3 +21,18 @@ simulate_vcd = $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps --threads $(TOO
 
 # EQUIVALENCE
 EQUIV := eqcheck
+
+# TOOLS ON THE PATH
+# Everything the flow and the checks start, found before any of them runs.
+PREREQUISITE_COMMANDS := $(SYNTH) $(PNR) $(SIM) $(EQUIV) openroad sta yosys yosys-abc klayout verilator python3
+.PHONY: check-tools
+check-tools:
+	@status=0; \
+	for tool in $(PREREQUISITE_COMMANDS); do \
+	  command -v $$tool > /dev/null || { echo "missing command: $$tool"; status=1; }; \
+	done; \
+	test -n "$(FLOW_HOME)" -a -d "$(FLOW_HOME)/platforms/asap7" || { echo "FLOW_HOME holds no asap7 platform: '$(FLOW_HOME)'"; status=1; }; \
+	test -n "$(PYTHON_EXE)" && "$(PYTHON_EXE)" -c "import klayout.db" 2> /dev/null || { echo "PYTHON_EXE has no klayout module: '$(PYTHON_EXE)'"; status=1; }; \
+	test -f /opt/signoff/sdc.tcl || { echo "missing /opt/signoff/sdc.tcl, which the constraints source"; status=1; }; \
+	test $$status = 0 && echo "tools: every command and folder found"; \
+	exit $$status
