@@ -34,9 +34,12 @@ file comes from the final layout of its level, after the top's ECO stage.
      - abstract of the top with its pins and obstructions
      - ``make top-abstract``
    * - ``pld_lane.lef``
-     - the lane abstract that the top is built from: pins on M4 and M5
-       along the spine edge with their own wires, supply pins on M6, the
-       via cuts within 1 µm of the edges, and M1 to M6 closed elsewhere
+     - the lane abstract that the top is built from: the 533 signal pins
+       on M5 along the spine edge, 304 of them with their own wire, supply
+       pins on M6 and short M1 and M2 rail stubs on the east and west
+       edges, the via cuts within 1 µm of the edges, and M1 to M6 closed
+       elsewhere. The Liberty area of a level is the sum of its cells, not
+       its outline
      - ``make lane-abstract`` (``flow/lane/abstract.tcl``, ``open_pins.py``,
        ``edge_cuts.py``)
    * - ``pld_top_slow.lib``, ``_typical.lib``, ``_fast.lib``;
@@ -57,9 +60,12 @@ file comes from the final layout of its level, after the top's ECO stage.
        ``lanes_off`` and ``shift`` and the corners ``typical`` and
        ``fast``; ``pld_lane_func_slow.sdc`` and the same for ``shift``
        and the other corners
-     - plain constraints of each mode at each corner, in ps and fF, with
-       every port budget's reference register named by its clock pin;
-       no file is sourced and no helper is called
+     - plain constraints of each mode at each corner, with every port
+       budget's reference register named by its clock pin; no file is
+       sourced and no helper is called. The files hold no ``set_units``
+       line: their times are in ps and their capacitances in fF, the
+       units of the kit's libraries, so a timer whose first library is in
+       ns must be given ``set_units -time ps -capacitance fF`` first
      - ``make plain-sdc``: the mode's SDC from ``constraints/`` is read
        on the final layout with its SPEF and the clock tree built, and
        written out with ``write_sdc`` (``flow/checks/sdc_write.tcl``).
@@ -73,11 +79,19 @@ file comes from the final layout of its level, after the top's ECO stage.
        and place)
      - top floorplan stage (``flow/top/bumps.py``, ``flow/top/pins.py``)
    * - ``scan_chains.txt`` (both levels)
-     - every chain's order, flop by flop, which gives its length
+     - one line a scan element: chain, position from ``scan_in`` and
+       instance, with names unescaped. In the top's file each lane segment
+       is one line (``u_laneN/scan_in[k]`` to ``u_laneN/scan_out[k]``), so
+       a top chain's length adds eight times the lane chain's from the
+       lane's file: 8,713 to 8,723 flops
      - scan stitch stage
    * - ``pld_top.upf``, ``pld_lane.upf``
      - the two power domains, the clamps as isolation with each clamp gate
-       and pass net named as in the final netlist, and the power states
+       and pass net named as in the final netlist, and the power states.
+       The per-instance lines (``set_isolation -update -instance``) are not
+       taken by every reader, and 1,064 of the 1,136 clamp gates take the
+       pass net through one to five buffers on VDD that repair added;
+       ``make check-upf`` traces through them
      - ``upf/``, checked against the final netlists by ``make check-upf``
 
 What the integrator provides
@@ -195,8 +209,9 @@ our timing, which the chip's own drivers and loads replace.
      - 360 ps
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``clk``
-     - a fifth of the period: 142.8 ps in func and lanes_off, 2 ns in shift
-     - a fifth of the period: 142.8 ps in func and lanes_off, 2 ns in shift
+     - a fifth of the period, 142 ps in func and lanes_off (the constraint
+       divides 714 by 5 in integers) and 2 ns in shift
+     - the same as the input delay
    * - ``scan_in[8]``, ``scan_out[8]``
      - ``pm_clk``
      - 2 ns in every mode
@@ -246,7 +261,7 @@ Pins
 ----
 
 Signal pins stand only along the spine, on the west and east edges between
-y = 149 and 246 µm, on M4 and M6 on every second track. ``clk`` is on M7 on
+y = 148.9 and 245.7 µm, on M4 and M6 on every second track. ``clk`` is on M7 on
 the north edge. The supply pins are on M9, one under each bump pad. The
 top's LEF closes every layer that the top uses over the whole block.
 

@@ -530,8 +530,8 @@ Lane
 * The select network sits under the high-bit pairs, the unpacker under the
   low-bit pairs, and the merger and the port registers along the spine
   edge.
-* The lane's 533 signal pins are on M4 and M5 along the spine edge. Its
-  supply pins are on M6. Lane signals route on M1 to M5.
+* The lane's 533 signal pins are on M5 along the spine edge. Its supply
+  pins are on M6. Lane signals route on M1 to M5.
 
 Top
 ~~~

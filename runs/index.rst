@@ -194,11 +194,11 @@ typical view only, so every slack that crosses a macro is an estimate.
    * - Top gate-level simulation: the testbench's driven inputs
      - c2d69d3
      - sign-off gate-level check, 20 of 20
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - testbench change only
    * - Top grid, first measured drop and the lanes' M8 straps
      - bc62be0
@@ -245,3 +245,21 @@ typical view only, so every slack that crosses a macro is an estimate.
      - 0
      - 0 router, deck passes
      - 8,251 um2 of cells, 684.1 mW at peak
+   * - Top mutants and the set-aside rule
+     - 16a2ca2
+     - sign-off mutants only, patience 4; main testbench on the command's mutated design with the macro watchers
+     -
+     -
+     -
+     -
+     -
+     - 25 of 30 caught; watchers fail on survivors 10 and 21
+   * - Hand-off build from a clean checkout
+     - 9624c3d
+     - ``make handoff``, RTL to every view, 11 min 48 s
+     - 0.000 ps difference in every plain SDC
+     -
+     -
+     -
+     -
+     - 46,509 cells a lane, 57,836 in the top
