@@ -75,4 +75,4 @@ placement, before the tree and hold buffers, to routing.
 
 Run 2 also read newer lane RTL (42,742 cells in place of 42,982), so its
 timing does not compare one to one with run 1. It is recorded in
-``lane_place_2.rst``.
+"Lane placement 2".

@@ -4,7 +4,7 @@ Lane placement 2: decode width 2
 This placement follows the change of the package to D = 2 and gives the lane
 abstract that the top reads now. Synthesis gave 39,743 cells (5,392 um2, 7,324
 flops), and the floorplan was derived from that area with 30% growth
-(``lane_place_1.rst``).
+(run record "Lane placement 1").
 
 Outline
 -------

@@ -117,7 +117,7 @@ The lane's RTL changed after the decision. The same trials on it:
 
 D = 2 is still the nearest to 34,000 cells. Its latest path now runs from
 ``u_select.se_offset`` to ``u_ctrl.rd_from``. Placement and repair closed it
-(``lane_place_2.rst``).
+(run record "Lane placement 2").
 
 Not checked
 -----------
