@@ -1,5 +1,5 @@
 Hand-off build from a clean checkout
-===================================
+====================================
 
 The hand-off was built from a clean clone of commit 9624c3d by following
 only the README and the integration notes, in an empty environment with

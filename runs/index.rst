@@ -263,3 +263,12 @@ typical view only, so every slack that crosses a macro is an estimate.
      -
      -
      - 46,509 cells a lane, 57,836 in the top
+   * - Release 1.0 sign-off run
+     - 9624c3d
+     - ``make signoff RELEASE=1``: lane SIGNOFF PASS; top SIGNOFF FAIL (mutants, a tool row); every own check passes
+     - sign-off +24.2, flat +13.4
+     - 0
+     - sign-off +8.6, flat +9.3
+     - 0
+     - 0 router, deck passes
+     - 8,251 um2 of cells, 684.1 mW at peak

@@ -73,6 +73,11 @@ The sign-off command's design check refuses a bench that binds into the
 design, so these watchers run only in the four-state runs of
 ``make xsim-bench``, which ``make signoff`` includes.
 
+At the lane, whose design is smaller, the same rule ran: the lane's
+mutant check in run record "Release 1.0 sign-off run" notes "set aside by
+rule, without proof, and redrawn: 9. Each changes only a RAM's idle pins,
+unused reads or order of words, or scan mode".
+
 Result
 ------
 

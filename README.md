@@ -15,19 +15,26 @@ The picture is the final top at commit aae593d, after its ECO stage (lanes
 as hardened blocks, the spine's signal wires on M2 to M7), drawn by
 `make doc-pictures`.
 
-The lane is **signed off**: SIGNOFF PASS, 28 checks, in the whole run of
-`make signoff` from a clean checkout of commit aae593d (run record "Top
-sign-off, fourth whole run"). The top is **not signed off**: in the same
-run it ends SIGNOFF OPEN: 28 checks passed and the mutant check is open,
-on `signoff/pending`. Every own check of `make signoff` passed. Both levels are routed to GDS at full size at 714 ps with
-no router violation.
+Release 1.0 is commit 9624c3d. The lane is **signed off**: SIGNOFF PASS
+with the release bars, 29 checks, in one run of `make signoff RELEASE=1`
+from a clean checkout of that commit (run record "Release 1.0 sign-off
+run"). The top is **not signed off**: in the same run it ends SIGNOFF FAIL
+with 29 checks passed and its mutant check failed, which is its one item on
+`signoff/pending`, a `tool:` row (see Open items). Without the release bars
+the same top ends SIGNOFF OPEN (run record "Top sign-off, fourth whole run",
+commit aae593d, the same layouts netlist for netlist). Every own check of
+`make signoff` passed. Both levels are routed to GDS at full size at 714 ps
+with no router violation. The release notes ("Anthracite-PLD release 1.0"
+in doc/) list the contents and every open, waived or unchecked item.
 
 ## Targets
 
 Figures at the slow corner (SS) with 5% OCV and the specification's
 uncertainty, on extracted parasitics of the final layouts, from the run of
-`make signoff` at commit aae593d (run record "Top sign-off, fourth whole
-run") unless the row says otherwise. Every figure that crosses an SRAM rests
+`make signoff RELEASE=1` at commit 9624c3d (run record "Release 1.0
+sign-off run") unless the row says otherwise. Its layouts and sign-off
+figures are the same as those of the run at commit aae593d (run record
+"Top sign-off, fourth whole run"). Every figure that crosses an SRAM rests
 on its typical-only view and is an estimate.
 
 | target | specification | measured |
@@ -35,7 +42,7 @@ on its typical-only view and is an estimate.
 | core clock, lane | 714 ps | sign-off slack +17.0 ps setup, +9.3 ps hold over every mode and corner |
 | core clock, top | 714 ps | sign-off slack +24.2 ps setup, +8.6 ps hold over every mode and corner |
 | flat timing, both levels | no negative slack | setup +13.4 ps, hold +9.3 ps over every mode and corner (`make flat-timing`) |
-| port registers | within 30 ps of their mean arrival | within 11.6 ps at SS and 6.5 ps at FF, with insertion 660 ps at SS, 386 ps at FF (`make check-clocks`) |
+| port registers | within 30 ps of their mean arrival | within 11.6 ps at SS, 8.6 ps at TT and 6.5 ps at FF, with insertion 660, 484 and 386 ps (`make check-clocks`) |
 | partition utilization | 63% | 63.7% with taps (sign-off), 62.0% of cells and macros |
 | channels between partitions | at most 12 um | 5.76 um |
 | SLVT share | at most 28% of cells | lane 23.2%, top 16.6% (fill and taps left out, `make check-vt`) |
@@ -59,15 +66,19 @@ nothing was cut or padded to move it.
 These are listed in `signoff/pending`:
 
 - The mutation check catches 25 of 30 mutants at the top, against 26, with
-  the main testbench. Two survivors hold an SRAM enable on, which breaks
-  the interface's rule for enabling a macro. The four-state bench checks
-  that rule on every macro with a watcher bound into the macro models, but
-  the sign-off command's bench may not bind inside the design, and no port
-  shows an idle enable. Two are equivalent (a count reload of an unchanged
+  the main testbench. This row is a fault of the sign-off command
+  (`tool:`). Two survivors hold an SRAM enable on, so all they change is a
+  macro's pins in cycles whose reads no output uses. The command sets such
+  survivors aside, but it does not try at this design's size. Our own
+  check stands in: the four-state testbench of `make xsim-bench` has a
+  watcher in every macro model, which fails on both of the command's
+  mutated designs (run record "Top mutants and the set-aside rule"). Of
+  the other three, two are equivalent (a count reload of an unchanged
   value, and the pm_clk alive flag one cycle early while the request-low
-  timer still blocks the power-up). The last, a lane's fetch stop, is
-  reached only by a descriptor whose count exceeds its postings, whose
-  result the interface leaves open (interface, "Stream window").
+  timer still blocks the power-up), and the command's proofs leave them
+  undecided. The last ends a lane's stream while it is still open, which
+  only a descriptor whose count exceeds its postings can show, and the
+  interface leaves that result open (interface, "Stream window").
 
 Known weaknesses:
 
@@ -79,27 +90,27 @@ Known weaknesses:
 - The clock's pin is on the north edge in the channel between lanes 1 and
   2, not with the west ports; the chip's clock must reach it there
   (integration notes, "Clocks").
-- `signoff run --release` passed on the lane (SIGNOFF PASS, 29 checks) and
-  was not run on the top, whose mutant check is open. Release 1.0 is not
-  made.
-- Later commits than aae593d change documents, run records and the
-  hand-off copy list only.
+- The plain hand-off SDCs hold no `set_units` line. Their figures are in
+  ps and fF (integration notes, "Views").
+- Later commits than 9624c3d change documents and run records, and add
+  `make check-tools`.
 
-The design review (doc/design_review.rst) has a row for each fault found
+The design review ("Anthracite-PLD design review" in doc/) has a row for each fault found
 in the plan and the routed design, with its fix and the run that covers it.
 The RTL was frozen at commit e1c1979. The fill and query port data
 registers lost their reset after the freeze (design review row H2).
 
 ## Building and testing
 
-The flow needs the machine's EDA tools, which tools/README.rst lists with
+The flow needs the machine's EDA tools, which the notes in tools/ list with
 their versions and the step each one runs, OpenROAD's viewer, KLayout's
 Python module, Verilator and Python 3.11 or later. The constraints source
-the sign-off command's SDC helper from its installation in /opt/signoff.
-Two variables must be set, as `.ci/run` sets them: `FLOW_HOME`, the
-OpenROAD flow scripts' folder that holds the ASAP7 platform
-(/opt/orfs/flow), and `PYTHON_EXE`, a Python with KLayout's module
-(/opt/eda/bin/python3).
+the sign-off command's SDC helper from its installation in /opt/signoff;
+the hand-off SDCs are written out plain and source nothing. Two variables
+must be set, as `.ci/run` sets them: `FLOW_HOME`, the OpenROAD flow
+scripts' folder that holds the ASAP7 platform (/opt/orfs/flow), and
+`PYTHON_EXE`, a Python with KLayout's module (/opt/eda/bin/python3).
+`make check-tools` then names anything that is missing.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench, coverage and mutant checks at both levels
@@ -114,16 +125,19 @@ failed checks.
 `make signoff` builds both levels and their hand-off views from this
 checkout, runs the sign-off command on the lane and then on the top with
 `--record`, and then the project's own checks of what the command does not
-measure. It took 2 h 42 min at `SIGNOFF_JOBS=12` (the default is 10) and
-about 18 GB of disk.
+measure. `make signoff RELEASE=1` applies the release bars in place of
+`--record`. The release run took 2 h 48 min at `SIGNOFF_JOBS=11` (the
+default is 10) and 18 GB of disk, most of it in the top's sign-off.
 
 | target | what it does |
 |---|---|
 | `make lane-gds`, `make top-gds` | one level from RTL to GDS (the top with the lane's views and GDS) |
 | `make lane-abstract`, `make top-abstract` | LEF and Liberty of a level, from its final layout |
 | `make top-eco` | scripted repairs on the routed top |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and UPF of both levels in `build/handoff` |
-| `make signoff` | the above, the sign-off command on both levels and every own check |
+| `make check-tools` | every command, platform and module that the build needs |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, plain SDC of each mode and corner, UPF, and the bump, pin and scan chain tables of both levels in `build/handoff` (11 min 48 s and 7.0 GB from a clean checkout, run record "Hand-off build from a clean checkout") |
+| `make plain-sdc` | each mode's SDC written out plain at each corner and timed against the original |
+| `make signoff` | the above, the sign-off command on both levels with `--record` and every own check; `RELEASE=1` applies the release bars instead |
 | `make check-clocks` | skew, insertion delay and clock-pin slew by level, mode and corner |
 | `make flat-timing` | the top and its eight lanes timed flat, every mode and corner |
 | `make check-ir`, `make check-idle-power` | drop per rail over both levels, idle against peak power |
