@@ -66,8 +66,8 @@ nothing was cut or padded to move it.
 These are listed in `signoff/pending`:
 
 - The mutation check catches 25 of 30 mutants at the top, against 26, with
-  the main testbench. This row is a fault of the sign-off command
-  (`tool:`). Two survivors hold an SRAM enable on, so all they change is a
+  the main testbench. The row is a `tool:` row, because the sign-off
+  command does not apply its own rule for such survivors at this size. Two survivors hold an SRAM enable on, so all they change is a
   macro's pins in cycles whose reads no output uses. The command sets such
   survivors aside, but it does not try at this design's size. Our own
   check stands in: the four-state testbench of `make xsim-bench` has a
