@@ -221,6 +221,32 @@ lane's select network then counts from the sampled bit.
   (c >> 7) mod 4, rank c mod 128. The lane finds cleared bit c at position
   z(c), then the first set bit after it. That set bit is posting z(c) - c.
 
+Descriptor that does not match its data
+   The configuration port can write a descriptor whose n is larger than the
+   number of postings that the half's high region holds, and the lane then
+   decodes only what is in the region. At the last beat of a data packet for
+   the high region, the lane counts m, the set bits, and z, the cleared bits,
+   of the words 0 to w that the packet wrote. Both are 0 from a core reset or
+   a power-down until such a packet ends, and a packet without payload leaves
+   them as they were. Let the descriptor hold n > m,
+   with B, L and the last bucket of the list that was written. Then:
+
+   * a DECODE with target k < m gives the postings k to m-1, then ENDED;
+   * a DECODE with m <= k < n gives only its end beat, ENDED, in the cycle in
+     which a DECODE with k >= n accepted at the same edge would give it;
+   * a SKIP gives every posting >= target among postings 0 to m-1, then
+     ENDED;
+   * a SKIP with b >= 1 and b - 1 >= z, or with b = 0 and m = 0, gives only
+     its end beat, ENDED, in the cycle in which a SKIP past the last bucket
+     would give it.
+
+   The beats of a query that streams come in the cycles in which they would
+   come from a descriptor with n = m, and so does its end beat. No posting is
+   formed from a word past word w or from a sample that the packet did not
+   write, the lane takes its next command in the next cycle as always, and
+   the other half and the other lanes see no difference. A descriptor with
+   n <= m decodes its first n postings as usual.
+
 ``qry_ready`` is 1 in cycle t + 1 exactly when traffic is open in cycle t
 (see Engine states) and no lane has 12 or more *open* queries in cycle
 t - 1. So ``qry_ready`` is 0 from the third ``clk`` edge after the
@@ -667,8 +693,8 @@ Stream window
    and the place it frees issues a read in the next cycle. After the read of
    word 255, at most four words are left, one of them with the next posting,
    so fewer than five cycles without a posting can pass before it is taken.
-   A descriptor whose n is larger than the number of postings in its high
-   region breaks this, and what a query to it returns is not specified.
+   With a descriptor whose n is larger than the number of postings in its
+   high region, the stream ends at the last of them (see Query port).
 
 Lane memories
 -------------

@@ -142,6 +142,14 @@ class HalfImage:
     def count(self):
         return len(self.docs)
 
+    @property
+    def set_count(self):
+        return len(self.docs)
+
+    @property
+    def clear_count(self):
+        return WORD_BITS * self.high_words - len(self.docs)
+
     def pointer_words(self):
         """Entries as 64-bit words, with 0 in every sample that was not taken."""
         return [pack_entry(samples) for samples in self.pointers]
@@ -422,6 +430,18 @@ def lane_execute(memory, command):
     pointers = memory.pointers
     sample_number = SAMPLE_STRIDE * (ENTRY_SAMPLES * (command.entry % CLEARED_ENTRY) + command.sample)
 
+    # A start past the bits that the last high-region packet wrote ends at once,
+    # and the stream stops at the last set bit written.
+    if command.kind == CMD_DECODE:
+        past = command.target >= memory.set_count
+    elif command.start:
+        past = memory.set_count == 0
+    else:
+        past = sample_number + command.rank >= memory.clear_count
+    if past:
+        return LaneResult([], ENDED)
+    count = min(command.count, memory.set_count)
+
     # start position and index
     if command.kind == CMD_DECODE:
         pointer = read_sample(pointers, command.entry, command.sample)
@@ -442,7 +462,7 @@ def lane_execute(memory, command):
 
     # stream and merge
     positions = set_positions(high, position)
-    while index < command.count:
+    while index < count:
         position = next(positions)
         doc = (command.base + ((position - index) << command.width
                                | read_low(low, index, command.width))) % DOC_LIMIT
@@ -591,6 +611,8 @@ class HalfView:
     high: list
     low: list
     pointers: list
+    set_count: int = 0
+    clear_count: int = 0
 
 
 class LaneMemory:
@@ -598,6 +620,10 @@ class LaneMemory:
         self.high = [[None] * REGION_WORDS for _ in range(2)]
         self.low = [[None] * REGION_WORDS for _ in range(2)]
         self.pointers = [[[None] * ENTRY_SAMPLES for _ in range(POINTER_ENTRIES)] for _ in range(2)]
+        self.clear_counts()
+
+    def clear_counts(self):
+        self.held = [(0, 0), (0, 0)]
 
     def write(self, half, region, words):
         words = words[:REGION_WORDS]
@@ -605,6 +631,9 @@ class LaneMemory:
             self.low[half][:len(words)] = words
             return
         self.high[half][:len(words)] = words
+        if words:
+            set_count = sum(popcount(word) for word in words)
+            self.held[half] = (set_count, WORD_BITS * len(words) - set_count)
 
         # The sampler writes whole entries, so an entry it touches loses the samples it did not take.
         for entry, samples in enumerate(sample_pointers(words)):
@@ -612,7 +641,7 @@ class LaneMemory:
                 self.pointers[half][entry] = samples
 
     def view(self, half):
-        return HalfView(self.high[half], self.low[half], self.pointers[half])
+        return HalfView(self.high[half], self.low[half], self.pointers[half], *self.held[half])
 
     def power_off(self):
         self.__init__()
@@ -740,6 +769,8 @@ class Engine:
             self.powered = True
         else:
             self.clear_registers()
+            for memory in self.memory:
+                memory.clear_counts()
             self.resets += 1
 
     # fill stream

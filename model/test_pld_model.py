@@ -403,6 +403,71 @@ class EngineTiming(unittest.TestCase):
         self.assertEqual(old.status, m.NOT_RESIDENT)
 
 
+class OverLongDescriptor(unittest.TestCase):
+    """A descriptor whose n is larger than the set bits of the written high words."""
+
+    def setUp(self):
+        # A long list fills the high region first, so stale set bits lie past the short list's words.
+        self.long_list = engine_list(list(range(0, 6000, 2)), base=0, width=1)
+        self.short_list = engine_list(EXAMPLE)
+        events, edge = load(self.long_list, 3, 1, 1, 0)
+        more, edge = load(self.short_list, 3, 1, 2, edge + 20)
+        record = m.descriptor_record(0, 2, 500, self.short_list.last_bucket, 3, True, 3, 1)
+        events += more + [fill(edge + 2, m.config_packet([record]))]
+        self.events = events
+        self.edge = edge + 2 + m.DESC_DELAY
+
+    def run_queries(self, queries):
+        events = self.events + [m.Query.make(self.edge + k, op, 3, 2, target)
+                                for k, (op, target) in enumerate(queries)]
+        return m.Engine().run(events).queries
+
+    def test_decode_inside_and_past(self):
+        inside, last, past, far = self.run_queries(
+            [(m.OP_DECODE, 4), (m.OP_DECODE, 9), (m.OP_DECODE, 10), (m.OP_DECODE, 499)])
+        self.assertEqual((inside.postings, inside.status), (EXAMPLE[4:], m.ENDED))
+        self.assertEqual((last.postings, last.status), ([64], m.ENDED))
+        self.assertEqual(past.command.kind, m.CMD_DECODE)
+        self.assertEqual((past.postings, past.status), ([], m.ENDED))
+        self.assertEqual((far.postings, far.status), ([], m.ENDED))
+
+    def test_skip_inside_and_past(self):
+        first, empty_bucket, last_bucket, beyond = self.run_queries(
+            [(m.OP_SKIP, 0), (m.OP_SKIP, 33), (m.OP_SKIP, 65), (m.OP_SKIP, 1 << 20)])
+        self.assertEqual((first.postings, first.status), (EXAMPLE, m.ENDED))
+        self.assertEqual(empty_bucket.postings, [40, 63, 64])
+        self.assertEqual((last_bucket.postings, last_bucket.status), ([], m.ENDED))
+        self.assertEqual((beyond.command.kind, beyond.status), (m.CMD_END, m.ENDED))
+
+    def test_skip_past_the_cleared_bits(self):
+        # A last bucket that is too large as well sends a SKIP whose cleared bit was never written.
+        record = m.descriptor_record(0, 2, 500, 4000, 3, True, 3, 1)
+        self.events.append(fill(self.edge, m.config_packet([record])))
+        self.edge += 1 + m.DESC_DELAY
+        inside, past = self.run_queries([(m.OP_SKIP, 40), (m.OP_SKIP, 8 * 300)])
+        self.assertEqual(past.command.kind, m.CMD_SKIP)
+        self.assertEqual((inside.postings, inside.status), ([40, 63, 64], m.ENDED))
+        self.assertEqual((past.postings, past.status), ([], m.ENDED))
+
+    def test_without_the_bound_stale_bits_leak(self):
+        # The check above must fail when the lane ignores the written counts.
+        memory = m.LaneMemory()
+        memory.write(0, m.REGION_HIGH, self.long_list.high[:self.long_list.high_words])
+        memory.write(0, m.REGION_LOW, self.long_list.low[:self.long_list.low_words])
+        memory.write(0, m.REGION_HIGH, self.short_list.high[:self.short_list.high_words])
+        half = memory.view(0)
+        self.assertEqual(half.set_count, len(EXAMPLE))
+        unbounded = m.HalfView(half.high, half.low, half.pointers, 500, 1 << 16)
+        command = m.dispatch(m.OP_DECODE, 9, 2, [m.Descriptor(0, 2, 500, 8, 3), None])
+        self.assertNotEqual(m.lane_execute(unbounded, command).postings, [64])
+
+    def test_empty_packet_keeps_the_counts(self):
+        memory = m.LaneMemory()
+        memory.write(1, m.REGION_HIGH, self.short_list.high[:1])
+        memory.write(1, m.REGION_HIGH, [])
+        self.assertEqual(memory.view(1).set_count, len(EXAMPLE))
+
+
 class EngineStreams(unittest.TestCase):
     def run_lane(self):
         events, tc = load(engine_list(), 0, 0, 5, 0)

@@ -16,6 +16,10 @@ module pld_fill_sampler (
   output logic pw_half,
   output logic [7:0] pw_entry,
   output logic [63:0] pw_data,
+
+  // SET BITS WRITTEN
+  output logic [16:0] written_set [2],
+  output logic [16:0] written_clear [2],
   output logic busy
 );
 
@@ -86,6 +90,20 @@ module pld_fill_sampler (
   always_ff @(posedge clk) begin
     if (s3_valid) begin
       set_total <= set_before + {8'd0, set_count};
+    end
+  end
+
+  // A half's counts are taken at the last word of its high-region packet,
+  // so a query can stop at the bits that are really in the memory.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written_set[0] <= 17'd0;
+      written_set[1] <= 17'd0;
+      written_clear[0] <= 17'd0;
+      written_clear[1] <= 17'd0;
+    end else if (s3_valid && s3_side[8]) begin
+      written_set[s3_side[9]] <= set_before + {8'd0, set_count};
+      written_clear[s3_side[9]] <= clear_before + {8'd0, clear_count};
     end
   end
 

@@ -74,6 +74,8 @@ module pld_lane
   logic [7:0] pw_entry;
   logic [63:0] pw_data;
   logic sampler_busy;
+  logic [16:0] written_set [2];
+  logic [16:0] written_clear [2];
 
   pld_fill_sampler u_sampler (
     .clk(clk),
@@ -88,6 +90,8 @@ module pld_lane
     .pw_half(pw_half),
     .pw_entry(pw_entry),
     .pw_data(pw_data),
+    .written_set(written_set),
+    .written_clear(written_clear),
     .busy(sampler_busy)
   );
 
@@ -316,6 +320,8 @@ module pld_lane
     .cmd_base(cmd_base),
     .cmd_width(cmd_width),
     .cmd_count(cmd_count),
+    .written_set(written_set),
+    .written_clear(written_clear),
     .flush(flush),
     .width(width),
     .half(half),

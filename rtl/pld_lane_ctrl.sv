@@ -20,6 +20,8 @@ module pld_lane_ctrl
   input  logic [31:0] cmd_base,
   input  logic [4:0] cmd_width,
   input  logic [16:0] cmd_count,
+  input  logic [16:0] written_set [2],
+  input  logic [16:0] written_clear [2],
 
   // COMMAND STATE FOR THE DATAPATH
   output logic flush,
@@ -132,21 +134,37 @@ module pld_lane_ctrl
   logic [15:0] key;                // index k of a DECODE, cleared-bit number c of a SKIP
   logic [6:0] first_rank;
 
-  assign is_query = (c_kind == CMD_DECODE) | (c_kind == CMD_SKIP);
-  assign set_mode = (c_kind == CMD_DECODE) | c_start;
+  // BITS HELD
+  // A descriptor can count more postings than its high region holds. The
+  // stream then stops at the last set bit written, and a DECODE or SKIP whose
+  // start lies past the bits written ends at once, so no posting is formed
+  // from words outside the list.
+  logic [16:0] held;
+  logic [16:0] count_limit;
+  logic start_past;
+
   assign key = c_start ? 16'd0 : {c_entry[6:0], c_sample, c_rank};
+  assign held = written_set[c_half];
+  assign count_limit = (c_count > held) ? held : c_count;
+  assign start_past = ((c_kind == CMD_DECODE) & ({1'b0, key} >= held))
+                    | ((c_kind == CMD_SKIP) & (c_start ? (held == 17'd0) : ({1'b0, key} >= written_clear[c_half])));
+
+  assign is_query = ((c_kind == CMD_DECODE) | (c_kind == CMD_SKIP)) & ~start_past;
+  assign set_mode = (c_kind == CMD_DECODE) | c_start;
   assign first_rank = c_start ? 7'd0 : c_rank;
 
   // Values used late in the command are registered in the cycle after capture.
   logic [31:0] c_threshold;
   logic [21:0] c_key_width;
   logic c_key_in_list;
+  logic [16:0] c_limit;
 
   always_ff @(posedge clk) begin
     if (c_new) begin
       c_threshold <= (c_target >= c_base) ? c_target - c_base : 32'd0;
       c_key_width <= 22'(key) * 22'(c_width);
-      c_key_in_list <= {1'b0, key} < c_count;
+      c_key_in_list <= {1'b0, key} < count_limit;
+      c_limit <= count_limit;
     end
   end
 
@@ -281,7 +299,7 @@ module pld_lane_ctrl
     if (sd_valid) begin
       se_key_product <= byte_product;
       se_key_product_next <= byte_product + 22'd128;
-      se_limit <= {2'b00, c_count} + {3'b000, key} - {3'b000, sd_word, 8'd0};
+      se_limit <= {2'b00, c_limit} + {3'b000, key} - {3'b000, sd_word, 8'd0};
     end
   end
 
@@ -477,7 +495,7 @@ module pld_lane_ctrl
     if (si_valid) begin
       st_rank <= 9'd0;
       st_index <= si_index;
-      st_remain <= (si_index < c_count) ? c_count - si_index : 17'd0;
+      st_remain <= (si_index < c_limit) ? c_limit - si_index : 17'd0;
       st_word <= si_word;
     end else if (run) begin
       st_rank <= shift ? 9'(take - avail_small) : st_rank + 9'(take);
@@ -507,6 +525,10 @@ module pld_lane_ctrl
   assign start_idle = ~c_new & ~p_valid & ~rd_valid & ~rank_active & ~select_active & ~si_valid;
   assign fin = open & start_idle & (~st_active | done) & ~unpack_active & ~sl_valid;
 
+  logic [3:0] command_status;
+
+  assign command_status = (c_kind == CMD_STOP) ? ST_STOPPED : (start_past ? ST_ENDED : c_status);
+
   always_comb begin
     end_push = 2'd0;
     push_first = 5'd0;
@@ -516,11 +538,11 @@ module pld_lane_ctrl
         end_push = 2'd1;
         push_first = {open_half, ST_REPLACED};
       end
-      if (c_kind == CMD_STOP || c_kind == CMD_END) begin
+      if (c_kind == CMD_STOP || c_kind == CMD_END || start_past) begin
         if (end_push == 2'd0) begin
-          push_first = {c_half, (c_kind == CMD_STOP) ? ST_STOPPED : c_status};
+          push_first = {c_half, command_status};
         end else begin
-          push_second = {c_half, (c_kind == CMD_STOP) ? ST_STOPPED : c_status};
+          push_second = {c_half, command_status};
         end
         end_push = end_push + 2'd1;
       end
