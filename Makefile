@@ -314,7 +314,8 @@ check-vt: $(LANE)/$(VT_STAGE)/pld_lane.v $(BUILD)/pld_top/$(VT_STAGE)/pld_top.v
 # HAND-OFF VIEWS
 # Each level's GDS, netlist, extracted wires, constraints, power intent,
 # abstract and timing views. The kit has one extraction deck, so the SPEF of
-# every corner holds the same wires.
+# every corner holds the same wires. MANIFEST.txt lists every file with its
+# size and SHA-256, and the commit and state of the checkout that made them.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 
@@ -370,6 +371,8 @@ handoff: lane-gds lane-abstract top-gds top-abstract $(LANE_PLAIN_SDC) $(TOP_PLA
 	  cp $(LANE)/final/pld_lane.spef $(HANDOFF)/pld_lane/pld_lane_$$corner.spef; \
 	  cp $(TOP)/final/pld_top.spef $(HANDOFF)/pld_top/pld_top_$$corner.spef; \
 	done
+	python3 scripts/handoff_manifest.py $(HANDOFF)
+	python3 scripts/handoff_manifest.py --check $(HANDOFF)
 	@ls -l $(HANDOFF)/pld_lane $(HANDOFF)/pld_top
 
 # SIGN-OFF

@@ -11,6 +11,8 @@ from pathlib import Path
 SUMMARY_KEYS = ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps")
 COUNT_KEYS = ("endpoints", "unconstrained_endpoints")
 SOURCE = re.compile(r"^\s*source\b")
+UNITS = re.compile(r"^set_units -time ps -capacitance fF$")
+TIMING_COMMAND = re.compile(r"^(create_clock|create_generated_clock|set_input_delay|set_output_delay)\b")
 REFERENCE = re.compile(r"-clock \[get_clocks \{([^}]*)\}\].*-reference_pin \[get_pins \{([^}]*)\}\]")
 
 
@@ -51,7 +53,13 @@ def difference(first, second):
 def sdc_faults(path):
     faults = []
     references = {}
+    units_line = None
+    first_timing = None
     for number, line in enumerate(path.read_text().splitlines(), 1):
+        if UNITS.match(line) and units_line is None:
+            units_line = number
+        if TIMING_COMMAND.match(line) and first_timing is None:
+            first_timing = number
         if SOURCE.match(line):
             faults.append(f"{path.name} line {number} sources a file")
         if "at_mean_arrival" in line:
@@ -61,6 +69,10 @@ def sdc_faults(path):
             references.setdefault(match.group(1), set()).add(match.group(2))
     if not references:
         faults.append(f"{path.name} gives no port budget a reference pin")
+    if units_line is None:
+        faults.append(f"{path.name} has no 'set_units -time ps -capacitance fF' line")
+    elif first_timing is not None and first_timing < units_line:
+        faults.append(f"{path.name} states its units on line {units_line}, after a timing command on line {first_timing}")
     return faults, references
 
 
