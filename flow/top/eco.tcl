@@ -175,8 +175,154 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $moved_buffers hold buffers moved in front of their port's gate, [llength $new_cells] port buffers added"
 
+# HOLD BUFFERS ON SETUP MISSES
+# Hold repair before detailed routing can leave more buffers on a path than
+# its hold check needs, and the extracted wires then cost that path its
+# setup, as on the result ports. On each path that misses setup at the slow
+# corner, the hold buffers go out one by one, slowest first, while the hold
+# slack through them at the fast corner stays above the flow's 5 ps margin
+# after their delay is taken off, until the path has 20 ps of setup slack.
+# The final extraction has come out up to 5 ps slower on these paths than
+# the route stage's, and the sign-off timer up to 7 ps slower than the flow.
+proc point_arrivals {path_end} {
+  set arrivals {}
+  foreach point [get_property $path_end points] {
+    dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+  }
+  return $arrivals
+}
+
+proc buffer_delay {arrivals name} {
+  if {![dict exists $arrivals $name/A] || ![dict exists $arrivals $name/Y]} {
+    return {}
+  }
+  return [expr {[dict get $arrivals $name/Y] - [dict get $arrivals $name/A]}]
+}
+
+# A held load, such as a port buffer, keeps its pin: the driver then moves
+# onto the buffer's output net instead.
+proc remove_buffer {block name} {
+  set inst [$block findInst $name]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  if {[llength [$output_net getBTerms]] > 0 || [llength [$input_net getBTerms]] > 0} {
+    return 0
+  }
+  set held_loads 0
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst && [[$iterm getInst] isDoNotTouch]} {
+      incr held_loads
+    }
+  }
+  if {$held_loads == 0} {
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    lappend ::touched $input_net
+    return 1
+  }
+  set drivers [lmap iterm [$input_net getITerms] {
+    if {[$iterm getInst] ne $inst} { set iterm } else { continue }
+  }]
+  if {[llength $drivers] != 1 || ![[lindex $drivers 0] isOutputSignal] || [[[lindex $drivers 0] getInst] isDoNotTouch]} {
+    return 0
+  }
+  set driver [lindex $drivers 0]
+  $driver disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $input_net
+  $driver connect $output_net
+  lappend ::touched $output_net
+  return 1
+}
+
+set hold_margin_ps 5.0
+set setup_goal_ps 20.0
+
+# Every path is read before the first edit, since an edit frees its pins.
+set plans {}
+foreach path_end [find_timing_paths -path_delay max -slack_max $setup_goal_ps -group_path_count 2000 -endpoint_path_count 1 -scene slow] {
+  set slow_arrivals [point_arrivals $path_end]
+  set chain {}
+  foreach point [get_property $path_end points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm eq "NULL"} continue
+    set name [[$iterm getInst] getName]
+    if {[string match hold* $name] && [[$iterm getMTerm] getName] eq "Y"} {
+      lappend chain $name
+    }
+  }
+  if {[llength $chain] == 0} continue
+
+  # The hold slack through the chain is the least through any of its buffers.
+  set hold_slack {}
+  set hold_pins {}
+  set fast_arrivals {}
+  foreach name $chain {
+    set hold_path [lindex [find_timing_paths -path_delay min -through [get_pins $name/Y] -scene fast] 0]
+    if {$hold_path eq ""} continue
+    set slack [get_property $hold_path slack]
+    if {$hold_slack eq "" || $slack < $hold_slack} {
+      set hold_slack $slack
+      set fast_arrivals [point_arrivals $hold_path]
+    }
+  }
+  if {$hold_slack eq ""} continue
+  set candidates {}
+  foreach name $chain {
+    set slow_delay [buffer_delay $slow_arrivals $name]
+    set fast_delay [buffer_delay $fast_arrivals $name]
+    if {$slow_delay eq "" || $fast_delay eq ""} continue
+    lappend candidates [list $name $slow_delay $fast_delay]
+  }
+  lappend plans [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] \
+    $hold_slack [dict keys $fast_arrivals] [lsort -real -decreasing -index 1 $candidates]]
+}
+
+set removed_buffers {}
+set removed_fast_delay [dict create]
+foreach plan $plans {
+  lassign $plan endpoint setup_slack hold_slack hold_pins candidates
+  set first_slack $setup_slack
+
+  # A buffer that an earlier path gave up and that lay on this hold path
+  # already took its delay off.
+  foreach {name delay} $removed_fast_delay {
+    if {"$name/Y" in $hold_pins} {
+      set hold_slack [expr {$hold_slack - $delay}]
+    }
+  }
+  foreach candidate $candidates {
+    lassign $candidate name slow_delay fast_delay
+    if {$setup_slack >= $setup_goal_ps} break
+    if {$name in $removed_buffers} {
+      set setup_slack [expr {$setup_slack + $slow_delay}]
+      continue
+    }
+    if {$hold_slack - $fast_delay < $hold_margin_ps} continue
+    if {![remove_buffer $block $name]} continue
+    lappend removed_buffers $name
+    dict set removed_fast_delay $name $fast_delay
+    set setup_slack [expr {$setup_slack + $slow_delay}]
+    set hold_slack [expr {$hold_slack - $fast_delay}]
+  }
+  puts "eco: $endpoint setup [format %.1f $first_slack] ps, estimated [format %.1f $setup_slack] ps with hold\
+    [format %.1f $hold_slack] ps left"
+}
+puts "eco: [llength $removed_buffers] hold buffers removed from setup misses"
+
 # The new cells are legalized with every other cell held, then fill is
-# placed again.
+# placed again, also where buffers were removed.
+if {[llength $removed_buffers] > 0 && [llength $new_cells] == 0} {
+  remove_fillers
+  filler_placement FILLER*
+  check_placement -verbose
+}
 if {[llength $new_cells] > 0} {
   remove_fillers
   set held {}
@@ -255,4 +401,5 @@ puts $summary "port_clock_faults [llength $port_faults]"
 puts $summary "hold_chains_moved $moved"
 puts $summary "port_buffers_moved $moved_buffers"
 puts $summary "port_buffers_added [llength $new_cells]"
+puts $summary "hold_buffers_removed [llength $removed_buffers]"
 close $summary
