@@ -68,6 +68,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=limits",
+      "+test=gaps",
       "+test=races",
       "+test=power",
       "+test=resets",

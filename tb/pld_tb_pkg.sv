@@ -365,12 +365,26 @@ package pld_tb_pkg;
     longint not_before;
   endclass
 
+  class gap_query;
+    int op;
+    int unsigned target;
+    int enough;                         // postings awaited before the next query replaces it
+    int gap;                            // gap that a decode must cross, or -1
+    int after;                          // first index past that gap
+  endclass
+
   // MODEL OF ONE HALF
 
   class half_model;
     bit valid;
     int list_id = -1;
     int unsigned tag;
+    int unsigned count;                 // descriptor fields
+    int unsigned base;
+    int unsigned width;
+    int unsigned last_bucket;
+    int unsigned held_set;              // set and cleared bits of the words the last high packet wrote
+    int unsigned held_clear;
     bit written[2];
     int content[2] = '{-1, -1};
     longint pending_cycle[$];
@@ -407,6 +421,10 @@ package pld_tb_pkg;
     bit closed;
     longint end_cycle = NEVER;
     bit pointer_read;                   // the stream starts from a sampled pointer
+    bit streams;                        // a half matches and the lane gets a DECODE or SKIP
+    int unsigned width;
+    int beat_cycle[$];                  // cycles of its beats after the accept edge
+    int beat_count[$];
   endclass
 
   typedef struct {
@@ -565,6 +583,8 @@ package pld_tb_pkg;
           h.list_id = -1;
           h.written[0] = 0;
           h.written[1] = 0;
+          h.held_set = 0;
+          h.held_clear = 0;
           if (memory_lost) begin
             h.content[0] = -1;
             h.content[1] = -1;
@@ -596,17 +616,31 @@ package pld_tb_pkg;
       h.valid = ok;
       h.tag = record[55:32];
       h.list_id = -1;
-      if (ok && count > 0) begin
+      h.count = count;
+      h.base = record[31:0];
+      h.width = width;
+      h.last_bucket = record[111:96];
+      if (ok && count > 0 && h.held_set > 0) begin
         int id = h.content[0];
         posting_list list;
         if (id < 0 || (width > 0 && h.content[1] != id) || !lists.exists(id))
           bench_error($sformatf("record for lane %0d half %0d is valid over regions of unknown content", lane, half));
         list = lists[id];
-        if (list.base != record[31:0] || list.count != count || list.width != width ||
-            list.last_bucket != record[111:96])
+
+        // A count above the set bits written keeps the list's B, L and at
+        // least its last bucket, the only such records whose outcome is given.
+        if (list.base != record[31:0] || list.width != width || list.count != h.held_set ||
+            (count > h.held_set ? record[111:96] < list.last_bucket :
+                                  list.count != count || list.last_bucket != record[111:96]))
           bench_error($sformatf("record for lane %0d half %0d does not match list %0d", lane, half, id));
         h.list_id = id;
       end
+    endfunction
+
+    function longint unsigned bucket_of(int unsigned target, int unsigned base, int unsigned width);
+      if (target < base)
+        return 0;
+      return (target - base) >> width;
     endfunction
 
     function void apply_updates(longint edge_cycle);
@@ -642,24 +676,35 @@ package pld_tb_pkg;
           half_model h = half_state[item.lane][item.half];
           h.busy_ids.push_back(item.id);
           item.status = ST_ENDED;
-          if (h.list_id >= 0) begin
-            posting_list list = lists[h.list_id];
+          item.width = h.width;
+          if (h.count > 0) begin
+            posting_list list = h.list_id >= 0 ? lists[h.list_id] : null;
+            int unsigned held = h.count < h.held_set ? h.count : h.held_set;
+            longint unsigned b = bucket_of(item.target, h.base, h.width);
             item.list = list;
+
+            // A start past the bits written ends at once, with no posting.
             if (item.op == 0) begin
-              if (item.target < list.count) begin
-                item.first = item.target;
-                item.total = list.count - item.target;
-                item.replaceable = 1;
+              if (item.target < h.count) begin
+                item.streams = 1;
                 item.pointer_read = 1;
+                if (item.target < held) begin
+                  item.first = item.target;
+                  item.total = held - item.target;
+                  item.replaceable = 1;
+                end
               end
-            end else if (list.skip_bucket(item.target) <= list.last_bucket) begin
-              item.first = list.lower_bound(item.target);
-              item.total = list.count - item.first;
-              item.replaceable = 1;
-              item.pointer_read = list.skip_bucket(item.target) > 0;
-              item.qualifies = list.skip_qualifies(item.target);
+            end else if (b <= h.last_bucket) begin
+              item.streams = 1;
+              item.pointer_read = b > 0;
+              if (b > 0 ? b - 1 < h.held_clear : held > 0) begin
+                item.first = list == null ? 0 : list.lower_bound(item.target);
+                item.total = held - item.first;
+                item.replaceable = 1;
+                item.qualifies = h.count == held && list.skip_qualifies(item.target);
+              end
             end
-            if (item.replaceable)
+            if (item.streams)
               readers[item.lane].push_back(item);
           end
         end
@@ -676,6 +721,7 @@ package pld_tb_pkg;
     int fill_half = 0;
     int fill_region = 0;
     int fill_payload = 0;
+    int unsigned fill_set_bits = 0;
     bit fill_mid_packet = 0;
     bit [255:0] fill_records[$];
 
@@ -688,6 +734,7 @@ package pld_tb_pkg;
           fail("fill header accepted after the power-down request was seen");
         fill_kind = beat[3:0];
         fill_payload = 0;
+        fill_set_bits = 0;
         fill_records.delete();
         if (fill_kind == PKT_DATA) begin
           half_model h;
@@ -712,6 +759,7 @@ package pld_tb_pkg;
               by_id[h.hold_ids[k]].hold_payload_cycle = edge_cycle;
         if (fill_payload < REGION_WORDS) begin
           h.content[fill_region] = -2;
+          fill_set_bits += $countones(beat);
           buffer_writes[fill_lane][2 * fill_region + fill_half].push_back(edge_cycle + WRITE_LAG);
           if (fill_region == 0)
             high_beats[fill_lane][fill_half].push_back(edge_cycle);
@@ -719,6 +767,11 @@ package pld_tb_pkg;
         fill_payload++;
         if (last) begin
           h.written[fill_region] = 1;
+          if (fill_region == 0) begin
+            int words = fill_payload < REGION_WORDS ? fill_payload : REGION_WORDS;
+            h.held_set = fill_set_bits;
+            h.held_clear = 256 * words - fill_set_bits;
+          end
           if (packet.list_id >= 0 && fill_payload >= packet.list_words)
             h.content[fill_region] = packet.list_id;
         end
@@ -768,6 +821,8 @@ package pld_tb_pkg;
         return;
       end
       item = board[lane][0];
+      item.beat_cycle.push_back(cyc - item.accept_cycle);
+      item.beat_count.push_back(count);
       if (count == 0) begin
         logic [3:0] status = data[3:0];
         if (data[127:4] != 0)
@@ -873,7 +928,7 @@ package pld_tb_pkg;
         if (index >= 8) begin
           if (item.pointer_read && x == item.accept_cycle + READ_LAG)
             return 1;
-        end else if (region == 0 || item.list.width > 0) begin
+        end else if (region == 0 || item.width > 0) begin
           if (x >= item.accept_cycle + READ_LAG && x + READ_TAIL <= item.end_cycle)
             return 1;
         end
@@ -1465,8 +1520,12 @@ package pld_tb_pkg;
         @(tick_done);
     endtask
 
+    // The handle test stands alone, since the two-state simulator gave a
+    // handle compared with null the wrong value inside a longer chain of ||.
     function bit quiet();
-      if (fill_queue.size() > 0 || fill_now != null || query_queue.size() > 0 || query_presented)
+      if (fill_now != null)
+        return 0;
+      if (fill_queue.size() > 0 || query_queue.size() > 0 || query_presented)
         return 0;
       for (int lane = 0; lane < 8; lane++) begin
         if (board[lane].size() > 0)
@@ -2087,7 +2146,7 @@ package pld_tb_pkg;
 
     // RUN: LIMITS
 
-    task check_list(posting_list list, int lane, int unsigned extra_targets[$]);
+    function void list_queries(posting_list list, int lane, int unsigned extra_targets[$]);
       query(OP_DECODE, lane, list.tag, 0);
       query(OP_DECODE, lane, list.tag, list.count > 0 ? list.count - 1 : 0);
       query(OP_DECODE, lane, list.tag, list.count);
@@ -2098,6 +2157,10 @@ package pld_tb_pkg;
         query(OP_SKIP, lane, list.tag, extra_targets[k]);
       for (int k = 0; k < 12; k++)
         query(k % 2, lane, list.tag, random_target(list, k % 2));
+    endfunction
+
+    task check_list(posting_list list, int lane, int unsigned extra_targets[$]);
+      list_queries(list, lane, extra_targets);
       settle();
     endtask
 
@@ -2430,6 +2493,10 @@ package pld_tb_pkg;
       byte_gap_skips();
       edge_samples();
       empty_word_runs();
+
+      // descriptors longer than their lists, then the counts after resets
+      overlong_descriptors();
+      counts_cleared();
     endtask
 
     // Runs of 1 to 40 high words without a set bit lie between groups of
@@ -2470,6 +2537,448 @@ package pld_tb_pkg;
                 lane % 2 == 0 ? list.doc[first[k] + 30] : first[k] + 30);
         settle();
       end
+    endtask
+
+    // RUN: LIMITS, DESCRIPTORS LONGER THAN THEIR LISTS
+
+    function string beat_text(expect_item item, int k);
+      if (k >= item.beat_cycle.size())
+        return "none";
+      return $sformatf("%0d postings %0d cycles after its accept edge", item.beat_count[k], item.beat_cycle[k]);
+    endfunction
+
+    // Beats are compared in cycles after each query's accept edge.
+    function void same_cycles(expect_item item, expect_item reference, string rule);
+      int k = 0;
+      while (k < item.beat_cycle.size() && k < reference.beat_cycle.size() &&
+             item.beat_cycle[k] == reference.beat_cycle[k] && item.beat_count[k] == reference.beat_count[k])
+        k++;
+      if (k < item.beat_cycle.size() || k < reference.beat_cycle.size())
+        fail($sformatf("%s: beat %0d has %s, but %s, %s, gave %s", item_name(item), k, beat_text(item, k), rule,
+                       item_name(reference), beat_text(reference, k)));
+    endfunction
+
+    int overlong_lanes[4] = '{1, 3, 4, 6};
+    int overlong_halves[4] = '{0, 1, 1, 0};
+    int quiet_lanes[4] = '{0, 2, 5, 7};
+    posting_list short_lists[4];
+
+    // Query k of each plan goes to its case lane, with nothing else on that
+    // lane, so that its beats can be timed, and a random query goes to each
+    // other lane.
+    task overlong_rounds(int ops[4][$], int unsigned targets[4][$], ref expect_item items[4][$]);
+      for (int k = 0; k < ops[0].size(); k++) begin
+        for (int c = 0; c < 4; c++)
+          query(ops[c][k], overlong_lanes[c], short_lists[c].tag, targets[c][k]);
+        foreach (quiet_lanes[j]) begin
+          int op = rng_below(2);
+          query(op, quiet_lanes[j], lane_list[quiet_lanes[j]].tag, random_target(lane_list[quiet_lanes[j]], op));
+        end
+        wait_accepted();
+        for (int c = 0; c < 4; c++)
+          items[c].push_back(last_item[overlong_lanes[c]]);
+        settle();
+      end
+    endtask
+
+    function expect_item find_item(expect_item items[$], int op, int unsigned target);
+      foreach (items[k])
+        if (items[k].op == op && items[k].target == target)
+          return items[k];
+      bench_error($sformatf("no %0d %0d among the timed queries", op, target));
+      return null;
+    endfunction
+
+    function void plan_add(ref int ops[$], ref int unsigned targets[$], input int op, input longint unsigned target);
+      ops.push_back(op);
+      targets.push_back(target > 32'hFFFF_FFFF ? 32'hFFFF_FFFF : target);
+    endfunction
+
+    // A long list first fills the high region, so that stale set bits and
+    // sampled pointers lie past the words of the short list written after
+    // it. Its configuration then gives n above the m postings written: m + 1,
+    // m + 300, 65,536 and m + 2,000, with the short list's B, L and last
+    // bucket, and then with a last bucket past the cleared bits written.
+    task overlong_descriptors();
+      int unsigned widths[4] = '{0, 3, 6, 11};
+      int unsigned counts[4];
+      int unsigned held_clear[4];
+      int unsigned last_buckets[4];
+      posting_list long_lists[4];
+      posting_list other_lists[4];
+      int ops[4][$];
+      int unsigned targets[4][$];
+      expect_item baseline[4][$];
+      expect_item over[4][$];
+      expect_item wide[4][$];
+      expect_item again[4][$];
+
+      foreach (overlong_lanes[c]) begin
+        int lane = overlong_lanes[c];
+        int half = overlong_halves[c];
+        long_lists[c] = new_list(4000, 2, rng32() >> 4, 3);
+        other_lists[c] = new_list(500, 5, rng32() >> 3, 40);
+        void'(send_list(long_lists[c], lane, half));
+        void'(send_list(other_lists[c], lane, 1 - half));
+      end
+      foreach (quiet_lanes[j]) begin
+        lane_list[quiet_lanes[j]] = new_list(150, 4, rng32() >> 2, 20);
+        void'(send_list(lane_list[quiet_lanes[j]], quiet_lanes[j], 0));
+      end
+      settle();
+      foreach (overlong_lanes[c]) begin
+        query(OP_DECODE, overlong_lanes[c], long_lists[c].tag, long_lists[c].count - 30);
+        query(OP_SKIP, overlong_lanes[c], long_lists[c].tag, long_lists[c].doc[long_lists[c].count - 9]);
+      end
+      settle();
+
+      // the short list, well formed first
+      foreach (overlong_lanes[c]) begin
+        int unsigned width = widths[c];
+        short_lists[c] = new_list(150 + rng_below(100), width, rng32() >> 6, ((5 << width) >> 1) + 1);
+        if (short_lists[c].high_word.size() + 8 > long_lists[c].high_word.size())
+          bench_error("the short list does not leave stale words of the long one");
+        void'(send_list(short_lists[c], overlong_lanes[c], overlong_halves[c]));
+      end
+      settle();
+
+      foreach (overlong_lanes[c]) begin
+        posting_list list = short_lists[c];
+        int unsigned m = list.count;
+        longint unsigned last_bucket_end = longint'(list.base) + ((longint'(list.last_bucket) + 1) << list.width);
+        counts[c] = c == 0 ? m + 1 : (c == 1 ? m + 300 : (c == 2 ? 65536 : m + 2000));
+        held_clear[c] = 256 * list.high_word.size() - m;
+        last_buckets[c] = c == 2 ? 65535 : held_clear[c] + 40;
+        plan_add(ops[c], targets[c], OP_DECODE, 0);
+        plan_add(ops[c], targets[c], OP_DECODE, m / 2);
+        plan_add(ops[c], targets[c], OP_DECODE, m - 2);
+        plan_add(ops[c], targets[c], OP_DECODE, m - 1);
+        plan_add(ops[c], targets[c], OP_DECODE, m);
+        plan_add(ops[c], targets[c], OP_DECODE, m + 1);
+        plan_add(ops[c], targets[c], OP_DECODE, (m + counts[c]) / 2);
+        plan_add(ops[c], targets[c], OP_DECODE, counts[c] - 1);
+        plan_add(ops[c], targets[c], OP_DECODE, counts[c]);
+        plan_add(ops[c], targets[c], OP_DECODE, 32'hFFFF_FFFF);
+        plan_add(ops[c], targets[c], OP_SKIP, 0);
+        plan_add(ops[c], targets[c], OP_SKIP, list.doc[0]);
+        plan_add(ops[c], targets[c], OP_SKIP, list.doc[m / 3] - 1);
+        plan_add(ops[c], targets[c], OP_SKIP, list.doc[m / 2]);
+        plan_add(ops[c], targets[c], OP_SKIP, list.doc[m - 1]);
+        // in the last bucket, past the last posting, where the width leaves room
+        plan_add(ops[c], targets[c], OP_SKIP, last_bucket_end - 1 > list.doc[m - 1] ? last_bucket_end - 1 : list.doc[m - 1] - 1);
+        plan_add(ops[c], targets[c], OP_SKIP, last_bucket_end);
+        plan_add(ops[c], targets[c], OP_SKIP, 32'hFFFF_FFFF);
+      end
+      overlong_rounds(ops, targets, baseline);
+
+      // n above m, with the list's own last bucket
+      foreach (overlong_lanes[c]) begin
+        bit [255:0] record = list_record(short_lists[c], overlong_lanes[c], overlong_halves[c]);
+        record[80:64] = counts[c];
+        fill_queue.push_back(record_packet(record));
+      end
+      settle();
+      overlong_rounds(ops, targets, over);
+      foreach (overlong_lanes[c])
+        foreach (over[c][k]) begin
+          expect_item item = over[c][k];
+          if (item.op == OP_DECODE && item.target >= short_lists[c].count && item.target < counts[c])
+            same_cycles(item, find_item(over[c], OP_DECODE, counts[c]), "a DECODE with k >= n");
+          else
+            same_cycles(item, baseline[c][k], "with n = m");
+        end
+
+      // a last bucket past the cleared bits written as well
+      foreach (overlong_lanes[c]) begin
+        posting_list list = short_lists[c];
+        bit [255:0] record = list_record(list, overlong_lanes[c], overlong_halves[c]);
+        longint unsigned base = list.base;
+        record[80:64] = counts[c];
+        record[111:96] = last_buckets[c];
+        fill_queue.push_back(record_packet(record));
+        ops[c].delete();
+        targets[c].delete();
+        plan_add(ops[c], targets[c], OP_SKIP, base + ((longint'(list.last_bucket) + 1) << list.width));
+        plan_add(ops[c], targets[c], OP_SKIP, base + (longint'(held_clear[c]) << list.width));
+        plan_add(ops[c], targets[c], OP_SKIP, base + ((longint'(held_clear[c]) + 1) << list.width));
+        plan_add(ops[c], targets[c], OP_SKIP, base + (longint'(last_buckets[c]) << list.width) + ((1 << list.width) >> 1));
+        plan_add(ops[c], targets[c], OP_SKIP, base + ((longint'(last_buckets[c]) + 1) << list.width));
+        plan_add(ops[c], targets[c], OP_SKIP, list.doc[list.count / 2]);
+        plan_add(ops[c], targets[c], OP_DECODE, list.count - 1);
+      end
+      settle();
+      overlong_rounds(ops, targets, wide);
+      foreach (overlong_lanes[c]) begin
+        expect_item past_bucket = wide[c][4];
+        same_cycles(wide[c][2], past_bucket, "a SKIP past the last bucket");
+        same_cycles(wide[c][3], past_bucket, "a SKIP past the last bucket");
+        same_cycles(wide[c][5], find_item(baseline[c], OP_SKIP, wide[c][5].target), "with n = m");
+        same_cycles(wide[c][6], find_item(baseline[c], OP_DECODE, wide[c][6].target), "with n = m");
+      end
+
+      // A high packet without payload keeps the counts. Its header clears the
+      // descriptor, which is written again.
+      foreach (overlong_lanes[c]) begin
+        bit [255:0] record = list_record(short_lists[c], overlong_lanes[c], overlong_halves[c]);
+        record[80:64] = counts[c];
+        fill_queue.push_back(data_packet(null, overlong_lanes[c], overlong_halves[c], 0));
+        fill_queue.push_back(record_packet(record));
+        ops[c].delete();
+        targets[c].delete();
+        plan_add(ops[c], targets[c], OP_DECODE, short_lists[c].count - 1);
+        plan_add(ops[c], targets[c], OP_DECODE, short_lists[c].count);
+        plan_add(ops[c], targets[c], OP_SKIP, short_lists[c].doc[short_lists[c].count - 1]);
+      end
+      settle();
+      overlong_rounds(ops, targets, again);
+      foreach (overlong_lanes[c]) begin
+        same_cycles(again[c][0], find_item(baseline[c], OP_DECODE, again[c][0].target), "with n = m");
+        same_cycles(again[c][1], find_item(over[c], OP_DECODE, counts[c]), "a DECODE with k >= n");
+        same_cycles(again[c][2], find_item(baseline[c], OP_SKIP, again[c][2].target), "with n = m");
+      end
+
+      // The same halves with no reset: the short list well formed again, then
+      // a new list; the other halves keep theirs.
+      foreach (overlong_lanes[c])
+        fill_queue.push_back(record_packet(list_record(short_lists[c], overlong_lanes[c], overlong_halves[c])));
+      settle();
+      foreach (overlong_lanes[c])
+        query(OP_DECODE, overlong_lanes[c], short_lists[c].tag, 0);
+      settle();
+      foreach (overlong_lanes[c]) begin
+        posting_list fresh = new_list(700, 4 + c, rng32() >> 3, 20);
+        void'(send_list(fresh, overlong_lanes[c], overlong_halves[c]));
+        short_lists[c] = fresh;
+      end
+      settle();
+      foreach (overlong_lanes[c])
+        query(OP_DECODE, overlong_lanes[c], short_lists[c].tag, 0);
+      settle();
+      foreach (overlong_lanes[c]) begin
+        int unsigned no_targets[$];
+        list_queries(short_lists[c], overlong_lanes[c], no_targets);
+        query(OP_DECODE, overlong_lanes[c], other_lists[c].tag, 0);
+      end
+      settle();
+      foreach (overlong_lanes[c]) begin
+        int unsigned no_targets[$];
+        list_queries(other_lists[c], overlong_lanes[c], no_targets);
+      end
+      settle();
+    endtask
+
+    // The written counts are 0 after a core reset and after a power-down, so
+    // with a high packet without payload alone every query ends at once.
+    task counts_cleared();
+      posting_list list = new_list(300, 0, rng32() >> 4, 3);
+      for (int round = 0; round < 2; round++) begin
+        if (round == 0) begin
+          core_reset(LANE_RESET);
+          wait_engine_up();
+        end else begin
+          power_down();
+          cycles(20);
+          power_up();
+        end
+        fill_queue.push_back(data_packet(null, 2, 1, 0));
+        fill_queue.push_back(record_packet(list_record(list, 2, 1)));
+        settle();
+        query(OP_DECODE, 2, list.tag, 0);
+        query(OP_DECODE, 2, list.tag, list.count - 1);
+        query(OP_SKIP, 2, list.tag, 0);
+        query(OP_SKIP, 2, list.tag, list.doc[100]);
+        query(OP_SKIP, 2, list.tag, list.doc[list.count - 1]);
+        settle();
+      end
+    endtask
+
+    // RUN: GAPS
+
+    // Builds a list whose high region has its set bits at the given positions,
+    // with low parts spread over each bucket.
+    function posting_list spread_list(int unsigned width, int unsigned positions[$]);
+      int unsigned documents[$];
+      int unsigned base = rng32() >> 8;
+      int i = 0;
+      while (i < positions.size()) begin
+        int unsigned bucket = positions[i] - i;
+        int run = 1;
+        longint unsigned share;
+        while (i + run < positions.size() && positions[i + run] - (i + run) == bucket)
+          run++;
+        share = (longint'(1) << width) / run;
+        if (share == 0)
+          bench_error("a bucket holds more postings than its low parts can tell apart");
+        for (int j = 0; j < run; j++)
+          documents.push_back(base + (bucket << width) + j * share + rng_below(share));
+        i += run;
+      end
+      return fixed_list(width, base, documents);
+    endfunction
+
+    gap_query gap_plan [8][$];
+    posting_list gap_lists [8];
+    bit gap_crossed [8][2][8];
+
+    function void plan_query(int lane, int op, int unsigned target, int enough, int gap = -1, int after = 0);
+      gap_query item = new;
+      item.op = op;
+      item.target = target;
+      item.enough = enough;
+      item.gap = gap;
+      item.after = after;
+      gap_plan[lane].push_back(item);
+    endfunction
+
+    // Clusters of postings with runs of whole empty high words between them:
+    // 8 to 11 words, 1 to 3, 32 to 47 and 4 to 7. A list that fills the
+    // region goes on with smaller clusters 7 to 13 words apart, up to a dense
+    // word close to its end, and 3 to 5 empty words before the last cluster
+    // in word 255. The first index of each cluster after a named run is
+    // returned.
+    function posting_list gap_list(int variant, int unsigned width, bit whole_region, ref int first[$]);
+      int unsigned positions[$];
+      int runs[4] = '{8 + variant % 4, 1 + variant % 3, 32 + (5 * variant) % 16, 4 + variant % 4};
+      int word = 1;
+      int dense_word = 251 - variant % 3;
+      int unsigned start;
+      int count;
+      first.delete();
+
+      // Clusters of 128 postings start on a sampled set bit, so that a
+      // decode near a run does not walk from the cluster before it.
+      first.push_back(0);
+      for (int k = 0; k < 128; k++)
+        positions.push_back(16 + 4 * (variant % 8) + 3 * k);
+      foreach (runs[r]) begin
+        word += runs[r] + 1;
+        start = 256 * word + rng_below(200);
+        first.push_back(positions.size());
+        for (int k = 0; k < 128; k++)
+          positions.push_back(start + 2 * k);
+        word = positions[$] >> 8;
+      end
+      if (!whole_region)
+        return spread_list(width, positions);
+
+      word += 7 + rng_below(7);
+      while (word < dense_word - 20) begin
+        start = 256 * word + rng_below(200);
+        count = 16 + rng_below(9);
+        for (int k = 0; k < count; k++)
+          positions.push_back(start + 2 * k);
+        word += 7 + rng_below(7);
+      end
+
+      // the last of them ends on a sample as well
+      start = 256 * word + rng_below(200);
+      count = 128 + (128 - positions.size() % 128) % 128;
+      for (int k = 0; k < count; k++)
+        positions.push_back(start + 2 * k);
+
+      // dense word: at L > 0 runs of up to 2^L adjacent set bits
+      start = 256 * dense_word + 8;
+      first.push_back(positions.size());
+      for (int k = 0; width == 0 ? 2 * k < 240 : k + (k >> width) < 240; k++)
+        positions.push_back(start + (width == 0 ? 2 * k : k + (k >> width)));
+
+      first.push_back(positions.size());
+      start = 256 * 255 + rng_below(236);
+      for (int k = 0; k < 10; k++)
+        positions.push_back(start + 2 * k);
+      return spread_list(width, positions);
+    endfunction
+
+    // Every lane runs query r of its plan, and the next query goes in once
+    // each stream has given the postings that show it crossed its gap.
+    task run_plans(int half);
+      int rounds = gap_plan[0].size();
+      for (int r = 0; r < rounds; r++) begin
+        int waited = 0;
+        bit waiting = 1;
+        for (int lane = 0; lane < 8; lane++)
+          query(gap_plan[lane][r].op, lane, gap_lists[lane].tag, gap_plan[lane][r].target);
+        wait_accepted();
+        while (waiting) begin
+          waiting = 0;
+          for (int lane = 0; lane < 8; lane++) begin
+            expect_item item = last_item[lane];
+            int enough = gap_plan[lane][r].enough < item.total ? gap_plan[lane][r].enough : item.total;
+            if (!item.closed && item.pos < enough)
+              waiting = 1;
+          end
+          if (waiting) begin
+            @(tick_done);
+            if (++waited > 5000) begin
+              fail("timeout waiting for streams to cross their gaps");
+              finish_run();
+            end
+          end
+        end
+        for (int lane = 0; lane < 8; lane++) begin
+          expect_item item = last_item[lane];
+          gap_query step = gap_plan[lane][r];
+          if (step.gap >= 0 && item.op == OP_DECODE && item.first < step.after && item.first + item.pos > step.after)
+            gap_crossed[lane][half][step.gap] = 1;
+        end
+      end
+      settle();
+      for (int lane = 0; lane < 8; lane++)
+        gap_plan[lane].delete();
+    endtask
+
+    // Decodes from an index just before each gap and from the first index
+    // after it, and skips to targets before, inside and after it.
+    function void plan_gaps(int lane, posting_list list, int first[$]);
+      plan_query(lane, OP_DECODE, 0, list.count);
+      for (int g = 1; g < first.size(); g++) begin
+        int last = first[g] - 1;
+        int next = first[g];
+        bit final_gap = g == first.size() - 1;
+        int unsigned middle = list.doc[last] + 1 + rng_below(list.doc[next] - list.doc[last] - 1);
+        plan_query(lane, OP_DECODE, last - 2, final_gap ? list.count : 5, g, next);
+        plan_query(lane, OP_DECODE, last, final_gap ? list.count : 3, g, next);
+        plan_query(lane, OP_DECODE, next, final_gap ? list.count : 2);
+        plan_query(lane, OP_SKIP, list.doc[last], final_gap ? list.count : 3);
+        plan_query(lane, OP_SKIP, list.doc[last] + 1, final_gap ? list.count : 2);
+        plan_query(lane, OP_SKIP, middle, final_gap ? list.count : 2);
+        plan_query(lane, OP_SKIP, list.doc[next] - 1, final_gap ? list.count : 2);
+        plan_query(lane, OP_SKIP, list.doc[next], final_gap ? list.count : 2);
+      end
+    endfunction
+
+    task run_gaps();
+      int firsts [8][2][$];
+      posting_list half_lists [8][2];
+      start_engine();
+      for (int half = 0; half < 2; half++)
+        for (int lane = 0; lane < 8; lane++) begin
+          int unsigned width = half == 0 ? (lane % 2 == 0 ? 0 : lane) : 2 + lane;
+          half_lists[lane][half] = gap_list(lane + 3 * half, width, half == 1, firsts[lane][half]);
+          if (!half_lists[lane][half].fits() || (half == 1 && half_lists[lane][half].high_word.size() != REGION_WORDS))
+            bench_error("a list with empty high words does not fit its half");
+        end
+      for (int lane = 0; lane < 8; lane++)
+        void'(send_list(half_lists[lane][0], lane, 0));
+      settle();
+
+      // half 1 fills while half 0 streams
+      for (int lane = 0; lane < 8; lane++)
+        void'(send_list(half_lists[lane][1], lane, 1));
+      for (int half = 0; half < 2; half++) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          gap_lists[lane] = half_lists[lane][half];
+          plan_gaps(lane, gap_lists[lane], firsts[lane][half]);
+        end
+        run_plans(half);
+      end
+
+      for (int lane = 0; lane < 8; lane++)
+        for (int half = 0; half < 2; half++)
+          for (int g = 1; g < firsts[lane][half].size(); g++)
+            if (!gap_crossed[lane][half][g])
+              fail($sformatf("lane %0d half %0d: no decode gave a posting past gap %0d", lane, half, g));
+      $display("gaps: %0d queries, %0d postings, %0d replaced", queries_accepted, postings_seen, replaced_seen);
     endtask
 
     // RUN: RACES
@@ -3137,6 +3646,7 @@ package pld_tb_pkg;
         "skip_latency": run_skip_latency();
         "random": run_random();
         "limits": run_limits();
+        "gaps": run_gaps();
         "races": run_races();
         "power": run_power();
         "idle": run_idle();
