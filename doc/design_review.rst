@@ -11,7 +11,9 @@ runs called for (run records "Lane route 2" and "Lane route 3"). G1 comes
 from the same check of the change to the top grid that the first measured
 drop called for. H1 to H7 come from reading the routed top's run records,
 constraints and flow, and the same check of the changes that followed,
-among them the clock's entry on the north edge.
+among them the clock's entry on the north edge. J1 to J3 come from reading
+release 1.0's documents, run records and interface, and the same check of
+the lane change that J2 called for.
 
 Bench runs are named by the plusargs of the top-level testbench. A cell
 marked planned names a run or script that does not exist yet, or a check
@@ -407,3 +409,51 @@ that runs only once the layout is routed.
        along one band of the spine to its scan_out port register. Setup at
        global route +19.0 ps.
      - ``make scan-shift``, sign-off slack
+   * - J1
+     - H6 took the surviving stream-end mutant (``done`` stuck at 1 in
+       ``~st_active | done`` of a lane's ``fin``) to need a descriptor
+       whose count exceeds its postings. Read alone, the term lets ``fin``
+       rise while the low-bit pipeline is empty and postings are left,
+       which a list with a long run of empty high words gives, and no
+       bench run put such a gap in front of every lane.
+     - serious
+     - The bench run ``test=gaps`` loads on every lane and half a list of
+       128-posting clusters between runs of 1 to 47 empty high words and
+       decodes and skips across each run. ``fin`` also needs every start
+       stage idle, and a high-word read in flight keeps one busy, so the
+       mutant changes no cycle of any run on any lane (counted on a copy
+       of the RTL). A stream variant that ends after eight cycles without
+       a posting fails in ``test=gaps`` on every lane. Only an over-long
+       descriptor let a stream wait with postings left and no read in
+       flight, so with J2 no input is left that shows the mutant. This
+       rests on the rule of "Stream window" and on the count above, not on
+       a proof.
+     - bench ``test=gaps``, sign-off mutants at the top
+   * - J2
+     - A descriptor with n above the set bits that its half's high region
+       holds (a mis-sized record) made the stream read past the packet's
+       last word, up to word 255, and return postings formed from an older
+       list's words, or from never written words after a power-up. A DECODE
+       with m <= k < n walked from a sample that was never taken.
+     - serious
+     - The lane counts the set and cleared bits of the words that the last
+       high-region packet wrote. The stream stops at the last of those set
+       bits, and a DECODE or SKIP that starts past them ends at once with
+       ENDED, in the cycle of an end-only command. The interface gives the
+       outcome ("Descriptor that does not match its data"), and the model
+       follows it. This is an RTL change after freeze.
+     - bench ``test=limits`` (four lanes, n = m + 1 to 65,536, an over-long
+       last bucket and an empty high packet, then a well-formed list on the
+       same lane), model tests, run record "Lane descriptor bound and the
+       top's result port hold buffers"
+   * - J3
+     - The hand-off held no file list, so a receiver could not tell which
+       files and which commit it held, and the plain SDCs gave no units, so
+       their figures needed the libraries to be read.
+     - minor
+     - ``make handoff`` writes ``MANIFEST.txt`` (commit, clean or not, each
+       file's size and SHA-256) and checks the folder against it. Each
+       plain SDC states ``set_units -time ps -capacitance fF`` ahead of its
+       first clock, and ``make plain-sdc`` fails a file without it.
+     - ``make handoff`` and ``make plain-sdc`` from a clean checkout, run
+       record "Release 1.1 sign-off run"

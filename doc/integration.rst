@@ -62,10 +62,9 @@ file comes from the final layout of its level, after the top's ECO stage.
        and the other corners
      - plain constraints of each mode at each corner, with every port
        budget's reference register named by its clock pin; no file is
-       sourced and no helper is called. The files hold no ``set_units``
-       line: their times are in ps and their capacitances in fF, the
-       units of the kit's libraries, so a timer whose first library is in
-       ns must be given ``set_units -time ps -capacitance fF`` first
+       sourced and no helper is called. Each file states its units with
+       ``set_units -time ps -capacitance fF`` ahead of its first clock,
+       the units of the kit's libraries
      - ``make plain-sdc``: the mode's SDC from ``constraints/`` is read
        on the final layout with its SPEF and the clock tree built, and
        written out with ``write_sdc`` (``flow/checks/sdc_write.tcl``).
@@ -73,7 +72,8 @@ file comes from the final layout of its level, after the top's ECO stage.
        (``sdc_read.tcl``), and ``scripts/check_plain_sdc.py`` fails the
        file unless the worst and total setup and hold slack, the slack
        through every input and at every endpoint and the count of
-       unconstrained endpoints match the first session within 0.1 ps
+       unconstrained endpoints match the first session within 0.1 ps,
+       and that holds no units line or holds it after a timing command
    * - ``bumps.csv``, ``pins.csv``
      - the top's bump pads (net and centre) and signal pins (edge, layer
        and place)
@@ -93,6 +93,13 @@ file comes from the final layout of its level, after the top's ECO stage.
        pass net through one to five buffers on VDD that repair added;
        ``make check-upf`` traces through them
      - ``upf/``, checked against the final netlists by ``make check-upf``
+   * - ``MANIFEST.txt``
+     - the commit, whether the checkout was clean (with its changed files
+       if not), and every file of the hand-off with its size in bytes and
+       its SHA-256
+     - ``make handoff`` (``scripts/handoff_manifest.py``), which then checks
+       the folder against it and fails on a file missing from either or
+       changed
 
 What the integrator provides
 ----------------------------
@@ -120,6 +127,17 @@ Fill stream source
    asserted, because it is reset with the engine. It must finish a packet
    that it has started, since a power-down waits for that packet. Lists
    sent before a power-down must be sent again after it.
+
+Descriptors
+   A descriptor must describe the list whose data packets were sent for
+   its half. Where its count n is larger than the postings that the half's
+   high region holds, as after a mis-sized record, a lane decodes only the
+   postings that the last data packet for the high region wrote and ends
+   each query with ENDED ("Anthracite-PLD interface", section "Query
+   port", "Descriptor that does not match its data"). It never returns a
+   posting from words that the packet did not write, it takes the next
+   query as usual, and the other half and the other lanes are not
+   affected.
 
 Power manager
    The power manager follows the four-phase handshake of "Anthracite-PLD

@@ -90,8 +90,6 @@ Known weaknesses:
 - The clock's pin is on the north edge in the channel between lanes 1 and
   2, not with the west ports; the chip's clock must reach it there
   (integration notes, "Clocks").
-- The plain hand-off SDCs hold no `set_units` line. Their figures are in
-  ps and fF (integration notes, "Views").
 - Later commits than 9624c3d change documents and run records, and add
   `make check-tools`.
 
@@ -135,8 +133,8 @@ default is 10) and 18 GB of disk, most of it in the top's sign-off.
 | `make lane-abstract`, `make top-abstract` | LEF and Liberty of a level, from its final layout |
 | `make top-eco` | scripted repairs on the routed top |
 | `make check-tools` | every command, platform and module that the build needs |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, plain SDC of each mode and corner, UPF, and the bump, pin and scan chain tables of both levels in `build/handoff` (11 min 48 s and 7.0 GB from a clean checkout, run record "Hand-off build from a clean checkout") |
-| `make plain-sdc` | each mode's SDC written out plain at each corner and timed against the original |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, plain SDC of each mode and corner, UPF, and the bump, pin and scan chain tables of both levels in `build/handoff`, with `MANIFEST.txt` (commit, clean or not, each file's size and SHA-256), which it then checks the folder against (11 min 48 s and 7.0 GB from a clean checkout, run record "Hand-off build from a clean checkout") |
+| `make plain-sdc` | each mode's SDC written out plain at each corner, with its units, and timed against the original |
 | `make signoff` | the above, the sign-off command on both levels with `--record` and every own check; `RELEASE=1` applies the release bars instead |
 | `make check-clocks` | skew, insertion delay and clock-pin slew by level, mode and corner |
 | `make flat-timing` | the top and its eight lanes timed flat, every mode and corner |
