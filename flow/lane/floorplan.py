@@ -253,6 +253,17 @@ def main():
     # HEIGHT FROM THE AREA
     height = snap_up(lane_area / width, grid)
     print(f"height {lane_area:.1f} / {width:.3f}   {lane_area / width:10.3f} um, on the grid {height:.3f} um")
+
+    # FROZEN OUTLINE
+    # The outline was fixed at RTL freeze, and the top is built around it, so
+    # a later netlist keeps it. Its macro row must still fit.
+    if "frozen_outline_um" in plan:
+        frozen_width, frozen_height = plan["frozen_outline_um"]
+        if width > frozen_width + 1e-6:
+            sys.exit(f"floorplan: the macro row needs {width:.3f} um, wider than the frozen {frozen_width:.3f} um")
+        print(f"frozen outline {frozen_width:.3f} x {frozen_height:.3f} um in place of {width:.3f} x {height:.3f} um")
+        width = frozen_width
+        height = frozen_height
     print(f"outline {width:.3f} x {height:.3f} um = {width * height:.1f} um2")
     planned = 100.0 * (grown_area + macro_area) / (width * height)
     print(f"planned utilization after growth {planned:.1f}%")
