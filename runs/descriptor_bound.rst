@@ -8,45 +8,31 @@ J2). The lane now counts the set and cleared bits of the words that the
 last high-region packet wrote, stops the stream at the last of those set
 bits and ends at once a DECODE or SKIP that starts past them (commit
 e7e8dbd). This is an RTL change after freeze, so both levels were built
-again with ``make handoff`` (15 min 24 s at four threads).
+again with ``make handoff`` at four threads, twice.
 
-Lane
-----
+First build: the outline grew
+-----------------------------
 
-The change adds 383 cells in synthesis. The lane's tree came out longer, and
-with it the insertion delay that its timing view carries.
+The change adds 383 cells and 64 um2 in synthesis (40,126 cells, 5,455.7
+um2). The lane's floorplan script derived its height from that area, so the
+outline grew from the frozen 212.544 x 146.880 um to 212.544 x 147.456 um.
+The lane's sign-off goal failed on it in a ``--record`` run of the lane:
 
-.. list-table::
-   :header-rows: 1
+::
 
-   * - figure
-     - release 1.0 (9624c3d)
-     - this build
-   * - synthesized cells
-     - 39,743
-     - 40,126
-   * - route stage setup at SS
-     - +13.4 ps
-     - +6.1 ps
-   * - final cell area (flow)
-     - 6,686.9 um2
-     - 6,586.3 um2
-   * - view insertion delay at SS, FF
-     - 251.6, 157.5 ps
-     - 277.2, 171.8 ps
-   * - sign-off slack, setup and hold (``--only slack``)
-     - +17.0, +9.3 ps
-     - +10.1, +6.6 ps
+   FAIL  goals        0 of 1 items passed, 0 s
+           fail die_area_um2: 31341 (at most 31219)
 
-Top: hold buffers on the result ports
--------------------------------------
+The lane's settings now hold the frozen outline, and the script prints the
+derived one beside it and stops if the macro row no longer fits (commit
+94c6fc1). The figures of that run were not kept.
 
-The top's RTL did not change, but its tree is balanced against the lane's
-insertion, and the port registers' mean arrival went from 660.2 to 677.6 ps
-at SS. Hold repair at the global route stage then found 20 endpoints
-under its margin where release 1.0 had one, and inserted 2,276 buffers in
-place of 201. The route stage added 986 more (132 before). The routed top
-missed setup on the result ports:
+The same build showed a fault of the top's flow. The top's tree is
+balanced against the lane's insertion delay, which had grown from 251.6 to
+277.2 ps at SS. Hold repair at global route found 20 endpoints under its
+margin where release 1.0 had one, and inserted 2,276 buffers in place of
+201, and the route stage 986 more (132 before). The routed top missed setup
+on the result ports:
 
 ::
 
@@ -60,13 +46,13 @@ missed setup on the result ports:
      hold42949 28.8, hold26938 39.3, output1271 52.0 ps
                               -9.4   slack (VIOLATED)
 
-In release 1.0 the same path held only the inverter and the port buffer.
-The hold slack through these buffers at FF was about 90 ps, so they were
-not needed there. The top's ECO stage now takes hold buffers off every path
-under 20 ps of setup slack at SS, slowest first, while the hold slack
-through them at FF stays above the flow's 5 ps margin once their delay is
-taken off (commit 9589faa). A held port buffer keeps its pin, and its
-driver moves onto the buffer's output net instead.
+In release 1.0 the same path held only the inverter and the port buffer,
+and the hold slack through these buffers at FF was about 90 ps. The top's
+ECO stage now takes hold buffers off every path under 20 ps of setup slack
+at SS, slowest first, while the hold slack through them at FF stays above
+the flow's 5 ps margin once their delay is taken off (commit 9589faa). A
+held port buffer keeps its pin, and its driver moves onto the buffer's
+output net instead. On that build:
 
 .. list-table::
    :header-rows: 1
@@ -100,10 +86,48 @@ driver moves onto the buffer's output net instead.
      - 8,839.0 um2
      - 0
 
-The goal of 20 ps keeps a margin for the final extraction, which read
-these paths up to 5 ps slower than the route stage's, and for the sign-off
-timer, which read the release 1.0 top 7 ps below the flow. The cause, more
-hold buffers at global route than the paths need, is left in the repair
-itself, and the top keeps about 2,000 more hold buffers than release 1.0.
-Its cell area is therefore about 5% larger, and the figures of
-``runs/signoff.csv`` were renewed from this layout.
+The goal of 20 ps keeps a margin for the final extraction, which read these
+paths up to 5 ps slower than the route stage's, and for the sign-off timer,
+which read the release 1.0 top 7 ps below the flow. The repair that adds
+too many buffers at global route is unchanged.
+
+Second build: the frozen outline
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (9624c3d)
+     - frozen outline (94c6fc1)
+   * - lane synthesized cells
+     - 39,743
+     - 40,126
+   * - lane route stage, setup and hold at SS, hold at FF
+     - +13.4, +25.7, +9.4 ps
+     - +16.0, +25.3, +7.7 ps
+   * - lane final cell area (flow), utilization
+     - 6,686.9 um2, 61.9%
+     - 6,650.3 um2, 61.8%
+   * - lane view insertion delay at SS
+     - 251.6 ps
+     - 248.7 ps
+   * - top hold buffers after CTS, global route, route
+     - 2,448, 2,649, 2,781
+     - 2,689, 3,191, 3,221
+   * - top ECO stage, setup at SS and hold at FF
+     - +31.0, +9.3 ps
+     - +19.0, +8.5 ps
+   * - top final cell area (flow)
+     - 8,453.2 um2
+     - 8,499.8 um2
+   * - top hold buffers removed by the ECO stage
+     -
+     - 0
+   * - router violations at both levels
+     - 0
+     - 0
+
+The top's global route reports one track of overflow, which detailed
+routing takes up with no violation. The sign-off figures of this layout are
+in run record "Release 1.1 sign-off run".
