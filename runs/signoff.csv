@@ -20,24 +20,24 @@ pld_lane,synth_cells,40126
 pld_lane,timed_endpoints,32300
 pld_lane,wire_length_um,398954
 pld_top,bench_decode_width,2
-pld_top,bench_engine_postings_per_kcycle,15856
+pld_top,bench_engine_postings_per_kcycle,15844
 pld_top,bench_idle_cycles,2400
-pld_top,bench_idle_from_ns,1023.59
-pld_top,bench_idle_to_ns,2737.19
+pld_top,bench_idle_from_ns,1035.01
+pld_top,bench_idle_to_ns,2748.61
 pld_top,bench_skip_cycles,17
-pld_top,bench_workload_from_ns,1145.68
-pld_top,bench_workload_to_ns,4001.68
-pld_top,cell_area_um2,8250.52
+pld_top,bench_workload_from_ns,1158.54
+pld_top,bench_workload_to_ns,4014.54
+pld_top,cell_area_um2,8297.16
 pld_top,core_area_um2,85041.3
 pld_top,die_area_um2,342263
-pld_top,engine_rate_per_width,7928
+pld_top,engine_rate_per_width,7922
 pld_top,excepted_endpoints,166
 pld_top,exceptions,15
-pld_top,hold_slack_ns,0.008642
+pld_top,hold_slack_ns,0.007765
 pld_top,max_delays_ns,0.714
 pld_top,period_ns,0.714
-pld_top,power_mw,684.085
-pld_top,setup_slack_ns,0.024189
+pld_top,power_mw,694.069
+pld_top,setup_slack_ns,0.024892
 pld_top,synth_cells,35922
 pld_top,timed_endpoints,77845
-pld_top,wire_length_um,1.34791e+06
+pld_top,wire_length_um,1.34195e+06
