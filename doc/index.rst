@@ -28,6 +28,6 @@ the switched rail VDD_DEC.
    * - Anthracite-PLD isolation simulation
      - the final netlists with every lane output unknown while the rail is
        off, and decoding after power returns
-   * - Anthracite-PLD release 1.0
-     - contents of the release, the sign-off verdict of each level, and
-       every open, waived or unchecked item
+   * - Anthracite-PLD release notes
+     - releases 1.1 and 1.0: contents, changes, the sign-off verdict of
+       each level, and every open, waived or unchecked item

@@ -228,24 +228,26 @@ Descriptor that does not match its data
    the high region, the lane counts m, the set bits, and z, the cleared bits,
    of the words 0 to w that the packet wrote. Both are 0 from a core reset or
    a power-down until such a packet ends, and a packet without payload leaves
-   them as they were. Let the descriptor hold n > m,
-   with B, L and the last bucket of the list that was written. Then:
+   them as they were. Let the descriptor hold n > m, the B and L of the list
+   that was written, and a last bucket no smaller than that list's. Then:
 
    * a DECODE with target k < m gives the postings k to m-1, then ENDED;
    * a DECODE with m <= k < n gives only its end beat, ENDED, in the cycle in
      which a DECODE with k >= n accepted at the same edge would give it;
    * a SKIP gives every posting >= target among postings 0 to m-1, then
-     ENDED;
+     ENDED, and so only its end beat when its bucket lies past the list's
+     own last bucket;
    * a SKIP with b >= 1 and b - 1 >= z, or with b = 0 and m = 0, gives only
      its end beat, ENDED, in the cycle in which a SKIP past the last bucket
      would give it.
 
-   The beats of a query that streams come in the cycles in which they would
-   come from a descriptor with n = m, and so does its end beat. No posting is
-   formed from a word past word w or from a sample that the packet did not
-   write, the lane takes its next command in the next cycle as always, and
-   the other half and the other lanes see no difference. A descriptor with
-   n <= m decodes its first n postings as usual.
+   A query that also streams under a descriptor with n = m and the list's
+   own last bucket gives its beats, end beat included, in the cycles in
+   which it would under that descriptor. No posting is formed from a word
+   past word w or from a sample that the packet did not write, the lane
+   takes its next command in the next cycle as always, and the other half
+   and the other lanes see no difference. A descriptor with n <= m decodes
+   its first n postings as usual.
 
 ``qry_ready`` is 1 in cycle t + 1 exactly when traffic is open in cycle t
 (see Engine states) and no lane has 12 or more *open* queries in cycle

@@ -272,3 +272,12 @@ typical view only, so every slack that crosses a macro is an estimate.
      - 0
      - 0 router, deck passes
      - 8,251 um2 of cells, 684.1 mW at peak
+   * - Lane descriptor bound and the top's result port hold buffers
+     - 94c6fc1
+     - ``make handoff`` twice; lane and top ``--record`` sign-off runs
+     - top ECO -9.4 then +19.8 (grown outline), +19.0 (frozen); lane sign-off +19.2
+     - -198.5 then 0
+     - top ECO +6.7, +8.5; lane sign-off +9.3
+     - 1 track (top, frozen outline)
+     - 0 router
+     - lane outline 147.456 um tall, then the frozen 146.880 um
