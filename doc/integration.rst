@@ -348,12 +348,11 @@ Status of the views
 -------------------
 
 Both levels are routed and streamed to GDS. ``make handoff`` built every
-view above from a clean checkout of commit 9624c3d, the release 1.0
-commit, in run record "Release 1.0 sign-off run", and again in run record
-"Hand-off build from a clean checkout". Every plain SDC passed its
+view above, with its manifest, in a clean checkout in run record "Release
+1.1 sign-off run" (release commit 8a99d96), and every plain SDC passed its
 comparison in every mode at every corner. The lane is signed off (SIGNOFF
 PASS with the release bars). The top ends SIGNOFF FAIL with the release
-bars, and SIGNOFF OPEN without them, with its mutant check as the one open
-item, listed in the README and in ``signoff/pending``. The Liberty views of
-the lane rest on a typical-only SRAM model, so the top's timing figures
-across the lanes are estimates.
+bars, with its mutant check as the one open item, listed in the README and
+in ``signoff/pending``. The Liberty views of the lane rest on a
+typical-only SRAM model, so the top's timing figures across the lanes are
+estimates.

@@ -1,5 +1,158 @@
-Anthracite-PLD release 1.0
-==========================
+Anthracite-PLD release notes
+============================
+
+Release 1.1
+-----------
+
+Release 1.1 is the engine at commit 8a99d96. It changes one lane unit
+after the RTL freeze, so both levels are built again, and its sign-off
+comes from one ``make signoff RELEASE=1`` in a clean checkout (run record
+"Release 1.1 sign-off run"). The lane is signed off. The top is not: it
+ends SIGNOFF FAIL on its mutant check alone, which stays at 25 of 30
+against 26 with the same survivors, on the same ``tool:`` row as in 1.0.
+
+Changes since 1.0
+~~~~~~~~~~~~~~~~~
+
+- Lane (design review J2): a descriptor whose n exceeds the set bits that
+  its half's high region holds no longer lets a stream read past the
+  packet's last word. The lane counts the set and cleared bits of the
+  words that the last high-region packet wrote, stops the stream at the
+  last of those set bits, and ends at once a DECODE or SKIP that starts
+  past them. The interface gives the outcome ("Query port", "Descriptor
+  that does not match its data") and the model follows it.
+- Lane floorplan: the outline stays at the frozen 212.544 x 146.880 um,
+  where the larger netlist had made the script derive 147.456 um.
+- Top ECO stage: hold buffers come off paths that miss setup while their
+  hold slack at FF stays above 5 ps. It removed none on the release
+  layout, and 658 on a build in which hold repair had buffered the result
+  ports (run record "Lane descriptor bound and the top's result port hold
+  buffers").
+- Testbench: the run ``test=gaps`` decodes and skips on every lane and
+  half lists with runs of 1 to 47 empty high words (design review J1), and
+  the limits run checks the over-long descriptor's outcome, its end-beat
+  cycles and a well-formed list after it on the same lane. ``quiet()`` now
+  waits for a fill in progress, so the races run really waits for its
+  fills. The bench has eleven runs.
+- Hand-off (J3): ``MANIFEST.txt`` lists every file with its size and
+  SHA-256, the commit and whether the checkout was clean, and each plain
+  SDC states ``set_units -time ps -capacitance fF``.
+
+Sign-off verdicts
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict with the release bars
+     - checks
+   * - ``pld_lane``
+     - SIGNOFF PASS
+     - 29 passed, 5 not applicable (frozen, antenna, rebuilt, levels,
+       faults)
+   * - ``pld_top``
+     - SIGNOFF FAIL
+     - 29 passed, mutants failed, 4 not applicable (frozen, antenna,
+       rebuilt, faults)
+
+The record check passed at both levels (22 and 24 figures within 2% of
+``runs/signoff.csv``). Every own check of ``make signoff`` passed in the
+same run: floorplan, slack, SLVT, the equivalence of both final netlists,
+the four-state reset, isolation and testbench runs, the testbench on the
+top's netlist, the scan shift of all nine chains, the clock check at SS,
+TT and FF, flat timing, drop per rail, idle power and the UPF check.
+``make handoff`` in the same run wrote the manifest and checked the
+folder against it, and every plain SDC passed its comparison.
+
+.. list-table:: Main figures (SS with 5% OCV unless the row says otherwise)
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - top
+   * - setup slack, every mode at SS, TT and FF
+     - +19.2 ps
+     - +24.9 ps
+   * - hold slack
+     - +9.3 ps
+     - +7.8 ps
+   * - flat timing of both levels, setup and hold
+     -
+     - +16.0 ps, +8.4 ps
+   * - cell area
+     - 6,520.2 um2
+     - 8,297.2 um2
+   * - power at peak, typical corner
+     - 81.5 mW
+     - 694.1 mW with the lanes
+   * - drop of both levels at 1.25 times peak (VDD, VDD_DEC, VSS)
+     -
+     - 1.148%, 2.158%, 2.460% against 3%
+   * - idle standard-cell power
+     -
+     - 13.1% of peak
+
+Open, waived and unchecked items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Open, on the pending list:
+
+- ``pld_top:mutants`` (``tool:``). 25 of 30 caught at the top against 26,
+  18 of 20 in control logic, with the draw of 1.0. Survivors 10 and 21 hold
+  an SRAM enable on; the command sets such survivors aside by its own rule
+  but does not try at this size, and the four-state testbench's macro
+  watcher stands in and fails on both. Survivors 12 and 23 are equivalent
+  and the command's proofs leave them undecided. Survivor 27 changes no
+  cycle once the lane stops a stream at the bits written (design review J1
+  and J2). Three attempts have missed the bar.
+
+The allowances in the sign-off configuration, the timing exceptions and the
+estimates are those of release 1.0 below, with their reasons.
+
+Not checked, or checked in part:
+
+- DRC: the command runs its deck on a sample of the die's 10 um windows,
+  and does not judge markers in rules that stock blocks also break.
+  In the signing run the lane's deck ran on 66 of its 330 windows
+  and the top's on 696 of 3,480, a fifth of each die, with 22,888 and
+  733,585 markers in 10 and 15 such rules not judged. Seeds 2 and 3 at the
+  lane passed on the same layout, and the three lane runs together checked
+  124 of the 330 windows (37.6%). No extra seed of the top finished within
+  the session: one takes about 8.7 CPU hours, and the runs that were
+  started were stopped to leave the machine to the sign-off runs (run
+  record "Release 1.1 sign-off run").
+- LVS: ASAP7 has no LVS deck here. The command traces the GDS's metal and
+  vias to the cells' pins and extracts no device, and at the top it takes
+  the lanes as traced to their pins without looking inside them.
+- The whole ``make signoff`` with ``--record`` was not run on these
+  layouts. ``runs/signoff.csv`` was renewed by a whole ``--record`` run of
+  the lane and by a ``--record`` run of the top's checks that carry its
+  figures, and the release run's record check compared against both.
+- No pattern generation or stuck-at coverage, no current density limits,
+  no power of the top alone with the lanes off, one extraction deck for
+  every corner, as in 1.0.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The lane's LEF closes M6 over the lane apart from its edges.
+- A data payload for half 0 also waits for STOP and NOT_RESIDENT queries to
+  its lane that are accepted after its header (interface, "Flow control of
+  the fill stream").
+- The clock's pin is on the north edge, in the channel between lanes 1 and
+  2 (integration notes, "Clocks").
+- The engine has more placed cells than the specification's "about
+  300,000" (plan, "Size").
+- The fill and query port data registers lost their reset after the RTL
+  freeze (design review H2), and the lane's descriptor bound was added
+  after it (J2).
+- Hold repair at global route can put more buffers on a path than its hold
+  check needs; the ECO stage takes them off only where setup needs it.
+
+
+Release 1.0
+-----------
 
 Release 1.0 is the engine at commit 9624c3d: the top ``pld_top`` with
 eight ``pld_lane`` partitions, routed to GDS at both levels at 714 ps in
@@ -15,7 +168,7 @@ RELEASE=1`` from a clean checkout of commit 9624c3d (run record "Release
 1.0 sign-off run"), which applies the release bars at both levels.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +205,7 @@ Contents
      - ``runs/``
 
 Sign-off verdicts
------------------
+~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +263,7 @@ drop per rail, idle power and the UPF check.
      - 13.1% of peak
 
 Open, waived and unchecked items
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Open, on the pending list:
 
@@ -154,7 +307,7 @@ Not checked:
   same wires.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 - The lane's LEF closes M6 over the lane apart from its edges, so the top
   crosses the lanes on M7 only.
@@ -173,7 +326,7 @@ Known weaknesses
   must go with it.
 
 Building
---------
+~~~~~~~~
 
 ``make check-tools`` names anything missing, ``make handoff`` builds every
 view, and ``make signoff`` builds both levels and runs the sign-off command

@@ -281,3 +281,12 @@ typical view only, so every slack that crosses a macro is an estimate.
      - 1 track (top, frozen outline)
      - 0 router
      - lane outline 147.456 um tall, then the frozen 146.880 um
+   * - Release 1.1 sign-off run
+     - 8a99d96
+     - ``make signoff RELEASE=1``: lane SIGNOFF PASS; top SIGNOFF FAIL (mutants, a tool row); every own check passes
+     - sign-off +24.9, flat +16.0
+     - 0
+     - sign-off +7.8, flat +8.4
+     - 1 track at global route
+     - 0 router, deck passes
+     - 8,297 um2 of cells, 694.1 mW at peak

@@ -11,76 +11,99 @@ switched rail VDD_DEC and enter the top through AND clamps.
 
 ![Routed top: eight lanes around the spine](doc/pld_top_routed.png)
 
-The picture is the final top at commit aae593d, after its ECO stage (lanes
+The picture is the final top of release 1.1, after its ECO stage (lanes
 as hardened blocks, the spine's signal wires on M2 to M7), drawn by
 `make doc-pictures`.
 
-Release 1.0 is commit 9624c3d. The lane is **signed off**: SIGNOFF PASS
+Release 1.1 is commit 8a99d96. The lane is **signed off**: SIGNOFF PASS
 with the release bars, 29 checks, in one run of `make signoff RELEASE=1`
-from a clean checkout of that commit (run record "Release 1.0 sign-off
-run"). The top is **not signed off**: in the same run it ends SIGNOFF FAIL
-with 29 checks passed and its mutant check failed, which is its one item on
-`signoff/pending`, a `tool:` row (see Open items). Without the release bars
-the same top ends SIGNOFF OPEN (run record "Top sign-off, fourth whole run",
-commit aae593d, the same layouts netlist for netlist). Every own check of
+in a clean checkout (run record "Release 1.1 sign-off run"). The top is
+**not signed off**: in the same run it ends SIGNOFF FAIL with 29 checks
+passed and its mutant check failed, which is its one item on
+`signoff/pending`, a `tool:` row (see Open items). Every own check of
 `make signoff` passed. Both levels are routed to GDS at full size at 714 ps
-with no router violation. The release notes ("Anthracite-PLD release 1.0"
-in doc/) list the contents and every open, waived or unchecked item.
+with no router violation. Release 1.1 adds the lane's bound on a
+descriptor that counts more postings than its data holds, which is an RTL
+change after freeze, so both levels were built again. The release notes
+("Anthracite-PLD release notes" in doc/) give what changed and every open,
+waived or unchecked item of each release.
 
 ## Targets
 
 Figures at the slow corner (SS) with 5% OCV and the specification's
 uncertainty, on extracted parasitics of the final layouts, from the run of
-`make signoff RELEASE=1` at commit 9624c3d (run record "Release 1.0
-sign-off run") unless the row says otherwise. Its layouts and sign-off
-figures are the same as those of the run at commit aae593d (run record
-"Top sign-off, fourth whole run"). Every figure that crosses an SRAM rests
-on its typical-only view and is an estimate.
+`make signoff RELEASE=1` at commit 8a99d96 (run record "Release 1.1
+sign-off run") unless the row says otherwise. Every figure that crosses an
+SRAM rests on its typical-only view and is an estimate.
 
 | target | specification | measured |
 |---|---|---|
-| core clock, lane | 714 ps | sign-off slack +17.0 ps setup, +9.3 ps hold over every mode and corner |
-| core clock, top | 714 ps | sign-off slack +24.2 ps setup, +8.6 ps hold over every mode and corner |
-| flat timing, both levels | no negative slack | setup +13.4 ps, hold +9.3 ps over every mode and corner (`make flat-timing`) |
-| port registers | within 30 ps of their mean arrival | within 11.6 ps at SS, 8.6 ps at TT and 6.5 ps at FF, with insertion 660, 484 and 386 ps (`make check-clocks`) |
-| partition utilization | 63% | 63.7% with taps (sign-off), 62.0% of cells and macros |
+| core clock, lane | 714 ps | sign-off slack +19.2 ps setup, +9.3 ps hold over every mode and corner |
+| core clock, top | 714 ps | sign-off slack +24.9 ps setup, +7.8 ps hold over every mode and corner |
+| flat timing, both levels | no negative slack | setup +16.0 ps, hold +8.4 ps over every mode and corner (`make flat-timing`) |
+| port registers | within 30 ps of their mean arrival | within 7.9 ps at SS, 6.7 ps at TT and 5.9 ps at FF, with insertion 639, 466 and 369 ps (`make check-clocks`) |
+| partition utilization | 63% | 63.1% of the core in sign-off (cells 6,520 um2, macros 12,640 um2), 61.0% at placement (`make check-floorplan`) |
 | channels between partitions | at most 12 um | 5.76 um |
-| SLVT share | at most 28% of cells | lane 23.2%, top 16.6% (fill and taps left out, `make check-vt`) |
-| static IR drop | 3% a rail at 1.25 times peak (top 2.0%, lane 0.4% at peak) | at 1.25 times peak, VDD 1.149%, VDD_DEC 2.138%, VSS 2.418% over both levels (`make check-ir`). Sign-off: top VDD 0.919%, VDD_DEC 1.44%, VSS 1.677%, lane 0.271% and 0.257% at peak |
-| idle standard-cell power | at most 15% of peak | 13.1% (idle 29.4 mW, peak 223.8 mW, both levels, `make check-idle-power`) |
+| SLVT share | at most 28% of cells | lane 20.6%, top 19.6% (fill and taps left out, `make check-vt`) |
+| static IR drop | 3% a rail at 1.25 times peak (top 2.0%, lane 0.4% at peak) | at 1.25 times peak, VDD 1.148%, VDD_DEC 2.158%, VSS 2.460% over both levels (`make check-ir`). Sign-off: top VDD 0.919%, VDD_DEC 1.462%, VSS 1.703%, lane 0.264% and 0.265% at peak |
+| idle standard-cell power | at most 15% of peak | 13.1% (idle 29.1 mW, peak 223.1 mW, both levels, `make check-idle-power`) |
 | forward skip | at most 18 cycles | 17 cycles (bench `test=skip_latency`) |
-| engine rate | at least 7,200 postings per kcycle and unit of D | 7,928 (15,856 per kcycle at D = 2, bench `test=workload`) |
+| engine rate | at least 7,200 postings per kcycle and unit of D | 7,922 (15,844 per kcycle at D = 2, bench `test=workload`) |
 | isolation | no unknown in the top with every lane output unknown, correct decode after power-up | no unknown in the top's 11,171 registers or outputs, decode correct on every lane after power returns, on the final netlists (`make xsim-isolation`) |
-| cells | about 300,000 placed cells, with estimates of 34,000 a lane, 25,000 in the top | 46,509 a lane and 57,836 in the top after routing, 429,908 in all (plan, "Size") |
+| cells | about 300,000 placed cells, with estimates of 34,000 a lane, 25,000 in the top | 45,606 a lane and 59,144 in the top after routing, 423,992 in all (plan, "Size") |
 | outline | frozen at RTL freeze | lane 212.544 x 146.880 um (31,218 um2), die 867.456 x 394.560 um (342,263 um2) |
 
 The decode width is 2, the width whose lane comes nearest the cell estimate
 (run record "Lane synthesis and the decode width"). About 7,300 flops of
 the sampler, word ranks and word window stay at every width, so D = 2 is
 only 7 to 9% smaller than D = 4. With the clock tree, scan and repair, the
-engine holds 43% more placed cells than the specification's figure, and
+engine holds 41% more placed cells than the specification's figure, and
 nothing was cut or padded to move it.
 
 ## Open items
 
-These are listed in `signoff/pending`:
+This is listed in `signoff/pending`:
 
 - The mutation check catches 25 of 30 mutants at the top, against 26, with
-  the main testbench. The row is a `tool:` row, because the sign-off
-  command does not apply its own rule for such survivors at this size. Two survivors hold an SRAM enable on, so all they change is a
+  the main testbench, and 18 of 20 in control logic. The row is a `tool:`
+  row. Two survivors hold an SRAM enable on, so all they change is a
   macro's pins in cycles whose reads no output uses. The command sets such
-  survivors aside, but it does not try at this design's size. Our own
-  check stands in: the four-state testbench of `make xsim-bench` has a
-  watcher in every macro model, which fails on both of the command's
-  mutated designs (run record "Top mutants and the set-aside rule"). Of
-  the other three, two are equivalent (a count reload of an unchanged
-  value, and the pm_clk alive flag one cycle early while the request-low
-  timer still blocks the power-up), and the command's proofs leave them
-  undecided. The last ends a lane's stream while it is still open, which
-  only a descriptor whose count exceeds its postings can show, and the
-  interface leaves that result open (interface, "Stream window").
+  survivors aside by its own rule, but it does not try at this design's
+  size. Our own check stands in: the four-state testbench of
+  `make xsim-bench` has a watcher in every macro model, which fails on
+  both of the command's mutated designs (run record "Top mutants and the
+  set-aside rule"). Two more survivors (a count reload of an unchanged
+  value, and the pm_clk alive flag one cycle early) change no output in
+  any run, and the command's proofs leave them undecided. The last holds a
+  lane's stream end open while postings are left. It changes no cycle of
+  any run, with the new lists of long empty runs on every lane, because a
+  high-word read in flight also holds the stream open, and since the lane
+  stops a stream at the bits its half holds no input is left that shows it
+  (design review J1 and J2). Three attempts have missed the bar.
 
-Known weaknesses:
+## DRC and LVS as run
+
+The sign-off command's DRC runs its deck on a sample of each level's 10 um
+windows, a fifth of them, and does not judge the markers that lie in rules
+that stock blocks also break. In the signing run it ran on 66 of the
+lane's 330 windows and on 696 of the top's 3,480, with 22,888 markers in
+10 such rules at the lane and 733,585 in 15 at the top not judged, and
+passed at both levels. On the same lane layout `--seed 2` and `--seed 3`
+passed too, and the three draws together checked 124 of the lane's 330
+windows, 37.6% of it (`scripts/drc_windows.py`). No extra seed of the top
+finished: one takes about 8.7 CPU hours at this size, and the runs that
+were started were stopped to leave the machine to the sign-off runs, so
+the top's DRC covers 20% of its windows (run record "Release 1.1 sign-off
+run").
+
+There is no LVS deck for ASAP7 here. The command's LVS traces the GDS's
+metal and vias to the cells' pins and extracts no device, and checks wells,
+device layers, port labels, shorts and opens. At the top it takes the lanes
+as traced to their pins and does not look inside them. In the signing run
+it found no short and no open among the lane's 48,478 nets and the top's
+60,678, and every port's label on its pin.
+
+## Known weaknesses
 
 - The lane's LEF closes M6 over the lane apart from its edges, so the top
   crosses the lanes on M7 only.
@@ -90,13 +113,16 @@ Known weaknesses:
 - The clock's pin is on the north edge in the channel between lanes 1 and
   2, not with the west ports; the chip's clock must reach it there
   (integration notes, "Clocks").
-- Later commits than 9624c3d change documents and run records, and add
-  `make check-tools`.
+- Hold repair at global route can put more buffers on a path than its hold
+  check needs. The top's ECO stage takes them off only on paths that need
+  the setup (run record "Lane descriptor bound and the top's result port
+  hold buffers").
 
-The design review ("Anthracite-PLD design review" in doc/) has a row for each fault found
-in the plan and the routed design, with its fix and the run that covers it.
-The RTL was frozen at commit e1c1979. The fill and query port data
-registers lost their reset after the freeze (design review row H2).
+The design review ("Anthracite-PLD design review" in doc/) has a row for
+each fault found in the plan and the routed design, with its fix and the
+run that covers it. The RTL was frozen at commit e1c1979. Two changes came
+after the freeze: the fill and query port data registers lost their reset
+(design review row H2), and the lane's descriptor bound (row J2).
 
 ## Building and testing
 
@@ -124,7 +150,7 @@ failed checks.
 checkout, runs the sign-off command on the lane and then on the top with
 `--record`, and then the project's own checks of what the command does not
 measure. `make signoff RELEASE=1` applies the release bars in place of
-`--record`. The release run took 2 h 48 min at `SIGNOFF_JOBS=11` (the
+`--record`. The release 1.1 run took 3 h 3 min at `SIGNOFF_JOBS=12` (the
 default is 10) and 18 GB of disk, most of it in the top's sign-off.
 
 | target | what it does |
