@@ -4,7 +4,7 @@
 # from the stitch stage, which is the only one that writes them.
 SCAN_SHIFT_STAGE ?= cts
 SCAN_SHIFT_LANE_NETLIST = $(BUILD)/pld_lane/$(SCAN_SHIFT_STAGE)/pld_lane.v
-SCAN_SHIFT_TOP_NETLIST = $(BUILD)/pld_top/$(SCAN_SHIFT_STAGE)/pld_top.v
+SCAN_SHIFT_TOP_NETLIST = $(if $(filter final,$(SCAN_SHIFT_STAGE)),$(ECO),$(BUILD)/pld_top)/$(SCAN_SHIFT_STAGE)/pld_top.v
 SCAN_SHIFT_LANE_CHAINS = $(BUILD)/pld_lane/stitch/scan_chains.txt
 SCAN_SHIFT_TOP_CHAINS = $(BUILD)/pld_top/stitch/scan_chains.txt
 SCAN_SHIFT_RUN = SIM=$(SIM) TOOL_THREADS=$(TOOL_THREADS) python3 tools/scan_shift.py

@@ -4,10 +4,12 @@
 # XSIM_LANE_STAGE, which is the routed one for the routed top, so that the
 # check then runs on both final netlists, and RTL for other stages or rtl.
 XSIM_STAGE ?= place
-XSIM_NETLIST ?= $(BUILD)/pld_top/$(XSIM_STAGE)/pld_top.v
+XSIM_TOP ?= $(if $(filter final,$(XSIM_STAGE)),$(ECO),$(BUILD)/pld_top)
+XSIM_NETLIST ?= $(XSIM_TOP)/$(XSIM_STAGE)/pld_top.v
 XSIM_LANE_STAGE ?= $(if $(filter route final,$(XSIM_STAGE)),$(XSIM_STAGE))
 XSIM_LANE_NETLIST ?= $(if $(filter-out rtl,$(XSIM_LANE_STAGE)),$(BUILD)/pld_lane/$(XSIM_LANE_STAGE)/pld_lane.v)
-XSIM_RUN = SIM=$(SIM) TOOL_THREADS=$(TOOL_THREADS) python3 tools/xsim.py
+XSIM_DESIGN ?= $(if $(filter final,$(XSIM_STAGE)),pld_top_eco,pld_top)
+XSIM_RUN = SIM=$(SIM) TOOL_THREADS=$(TOOL_THREADS) python3 tools/xsim.py --design $(XSIM_DESIGN)
 
 .PHONY: xsim xsim-reset xsim-isolation xsim-bench xsim-bench-two-state xsim-window xsim-window-two-state
 xsim: xsim-reset xsim-isolation xsim-bench

@@ -25,11 +25,20 @@ MACRO_MODELS = ["sim/fakeram_256x128.v", "sim/fakeram_256x64.v"]
 # The sign-off testbench, with the watcher of the lanes' macro enables,
 # which the sign-off command's bench may not hold, since it binds into the
 # macro models.
-TESTBENCH = ["tb/pld_tb_bus.sv", "tb/pld_tb_pkg.sv", "tb/pld_tb.sv", "tb/pld_tb_macros.sv"]
+# The design file names the top's RTL and testbench, which are patched
+# copies for the functional ECO (--design pld_top_eco).
+DESIGN = "pld_top"
+
+
+def testbench():
+    files = design(DESIGN)["bench"]["files"]
+    return files + [str(Path(files[0]).parent / "pld_tb_macros.sv")]
+
+
 BENCHES = {
-    "reset": ("reset_x_tb", ["tests/reset_x_tb.sv"]),
-    "isolation": ("isolation_tb", ["tests/isolation_tb.sv"]),
-    "netbench": ("pld_tb", TESTBENCH),
+    "reset": ("reset_x_tb", lambda: ["tests/reset_x_tb.sv"]),
+    "isolation": ("isolation_tb", lambda: ["tests/isolation_tb.sv"]),
+    "netbench": ("pld_tb", testbench),
 }
 PROBE = ("pld_probe_tb", "tests/pld_probe_tb.sv")
 
@@ -102,12 +111,13 @@ def write_state_list(netlist, out):
 
 # ONE RUN
 def run(check, level, netlist, lane_netlist, out, plusargs):
-    top, bench = BENCHES[check]
+    top, bench_files = BENCHES[check]
+    bench = bench_files()
     out.mkdir(parents=True, exist_ok=True)
     files = []
     options = []
     if level == "rtl":
-        files += design_files("pld_top")
+        files += design_files(DESIGN)
         files.append(KIT_MODELS / "asap7sc7p5t_SEQ_RVT_TT_220101.v")
     else:
         if not netlist.is_file():
@@ -164,7 +174,7 @@ def run(check, level, netlist, lane_netlist, out, plusargs):
 # The top's testbench, wrapped by the probe bench, in every run that the design
 # file lists. Four states by default; two states in Verilator as sign-off runs it.
 def bench_runs():
-    stated = design("pld_top")
+    stated = design(DESIGN)
     period = stated["clocks"][0]["period_ns"]
     runs = []
     for entry in stated["bench"]["plusargs"]:
@@ -185,8 +195,8 @@ def bench_verdict(log, code):
 def run_bench(out, verilator, only, dump=False):
     top, probe = ("pld_tb", None) if dump else PROBE
     out.mkdir(parents=True, exist_ok=True)
-    files = design_files("pld_top") + [KIT_MODELS / "asap7sc7p5t_SEQ_RVT_TT_220101.v"]
-    files += [ROOT / path for path in MACRO_MODELS + TESTBENCH] + ([ROOT / probe] if probe else [])
+    files = design_files(DESIGN) + [KIT_MODELS / "asap7sc7p5t_SEQ_RVT_TT_220101.v"]
+    files += [ROOT / path for path in MACRO_MODELS + testbench()] + ([ROOT / probe] if probe else [])
     file_list = out / "files.f"
     file_list.write_text("".join(f"{path}\n" for path in files))
     runs = [run for run in bench_runs() if not only or run[0] in only]
@@ -242,7 +252,10 @@ def main():
     parser.add_argument("--verilator", action="store_true", help="bench: two states, in Verilator")
     parser.add_argument("--run", action="append", default=[], help="bench: only this run, by name")
     parser.add_argument("--dump", action="store_true", help="bench: write the power window of each run")
+    parser.add_argument("--design", default="pld_top", help="design file of the top, by name")
     args = parser.parse_args()
+    global DESIGN
+    DESIGN = args.design
 
     if args.check == "bench":
         engine = "verilator" if args.verilator else "four_state"
