@@ -128,6 +128,22 @@ Fill stream source
    that it has started, since a power-down waits for that packet. Lists
    sent before a power-down must be sent again after it.
 
+Fill stream flow control
+   The fill port makes progress whatever the query port does. A data
+   payload waits only for the DECODE and SKIP queries to its half that were
+   accepted at or before its header, and ``fill_tready`` is 1 two cycles
+   after the last of their end beats at the latest, or two cycles after the
+   header when there is none ("Anthracite-PLD interface", section "Fill
+   stream", "Flow control of the fill stream"). Polling the query port for
+   the list being loaded, which answers NOT_RESIDENT, and sending STOPs do
+   not hold the fill stream, as they could in release 1.1.
+
+   A payload that waits for a long stream still waits for that stream's end
+   beat. Any later query to the lane, a STOP for instance, cuts the stream,
+   and its REPLACED end beat comes before any beat of that query. So a host
+   that keeps querying the lane ends the wait, and the bound counts from
+   that end beat.
+
 Descriptors
    A descriptor must describe the list whose data packets were sent for
    its half. Where its count n is larger than the postings that the half's

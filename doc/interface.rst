@@ -151,12 +151,22 @@ Flow control of the fill stream
    its half is busy in cycle h or a query to its lane is accepted at edge h.
    The wait then holds in each following cycle up to the first one in which
    the half is not busy. A half is busy in cycle c when a query assigned to
-   it was accepted at edge c - 1 or earlier and its end beat has not been on
-   the slot before cycle c.
-   A DECODE or SKIP that matches a half is assigned to that half, and a STOP
-   or a query that matches no half is assigned to half 0. So the first
-   payload beat is accepted at the third edge after the cycle in which the
-   last of those end beats is on the slot, at the earliest.
+   it (see Query port) was accepted at edge c - 1 or earlier and its end
+   beat has not been on the slot before cycle c.
+
+   The header clears its half's descriptor, so no query accepted after edge
+   h is assigned to that half. The payload therefore waits only for the
+   DECODE and SKIP queries that its half serves and that were accepted at
+   edge h or earlier, whatever queries arrive later. Let e be the cycle in
+   which the last of their end beats is on the slot, or e = h when there is
+   none. With the lanes up, ``fill_tready`` is 1 in cycle max(h, e) + 2 at
+   the latest, and with ``fill_tvalid`` held the first payload beat is
+   accepted at edge max(h, e) + 3 at the latest.
+
+   When at least one of these queries is open in cycle h, ``fill_tready`` is
+   1 in cycle e + 2 exactly, unless another condition of the list above
+   holds. When none is open and no query to the lane is accepted at edge h,
+   it is 1 in cycle h + 1.
 
    A configuration header with payload accepted at edge h starts a wait in
    cycle h if an update is pending in cycle h, and the wait holds while it is
@@ -187,7 +197,9 @@ Query port
 
 The query is looked up in the descriptors of its lane. A half matches when
 its descriptor is valid and holds the query's tag. When both halves match,
-half 0 serves the query.
+half 0 serves the query. A DECODE or SKIP is assigned to the half that
+serves it. A STOP, and a DECODE or SKIP that no half matches, is assigned to
+no half.
 
 .. list-table:: What a query does
    :header-rows: 1
@@ -254,7 +266,8 @@ Descriptor that does not match its data
 t - 1. So ``qry_ready`` is 0 from the third ``clk`` edge after the
 ``pm_clk`` edge that samples a power-down request. A query accepted at edge
 t is open from cycle t through the cycle in which its end beat is on the
-slot, and a lane never has more than 14 open queries.
+slot, whether or not it is assigned to a half, and a lane never has more
+than 14 open queries.
 
 Result slots
 ------------
@@ -331,8 +344,16 @@ Order of events that meet
      - outcome
    * - query and a data header for the same half, query accepted at edge
        tq, header at edge th
-     - tq <= th: the query sees the old descriptor and the payload waits for
-       its end beat. tq > th: NOT_RESIDENT
+     - tq <= th: the query sees the old descriptor, and the payload waits
+       for its end beat when the query is a DECODE or SKIP that the half
+       serves.
+       tq > th: NOT_RESIDENT, and the payload does not wait for it
+   * - STOPs to the lane kept in flight while a payload waits
+     - the payload does not wait for them. A STOP still cuts a stream that
+       the payload waits for, which ends with REPLACED (or ENDED)
+   * - queries for the list being loaded (NOT_RESIDENT) kept in flight
+       while a payload waits
+     - the payload does not wait for them
    * - query and the configuration packet of its list, last beat accepted
        at edge tc
      - tq >= tc + 16 sees the new descriptor, tq < tc + 16 the old one
@@ -344,8 +365,9 @@ Order of events that meet
      - half 0 serves it
    * - query during drain or while powered down
      - not accepted (``qry_ready`` = 0)
-   * - data packet while the other half of the lane streams
-     - both proceed; halves are independent
+   * - data packet while queries to the other half of its lane or to other
+       lanes are open or arrive
+     - both proceed, and the payload does not wait for those queries
 
 Power handshake
 ---------------

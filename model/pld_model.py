@@ -319,6 +319,13 @@ def lookup(descriptors, tag):
     return None
 
 
+def assign(op, tag, descriptors):
+    """Half whose slot count holds the query, or None for a STOP and a miss."""
+    if op == OP_STOP:
+        return None
+    return lookup(descriptors, tag)
+
+
 def dispatch(op, target, tag, descriptors):
     if op == OP_STOP:
         return Command(CMD_STOP)
@@ -606,6 +613,29 @@ class QueryResult:
         }
 
 
+def ready_bound(header_edge, last_end=None):
+    """Latest cycle with fill_tready = 1 after a data header, with the lanes up.
+
+    last_end is the cycle of the last end beat that the payload waits for, or None.
+    """
+    if last_end is None:
+        last_end = header_edge
+    return max(header_edge, last_end) + 2
+
+
+@dataclasses.dataclass
+class PayloadWait:
+    event: int
+    header_edge: int
+    lane: int
+    half: int
+    queries: list
+    query_at_header: bool = False
+
+    def ready_bound(self, last_end=None):
+        return ready_bound(self.header_edge, last_end)
+
+
 @dataclasses.dataclass
 class HalfView:
     high: list
@@ -651,6 +681,13 @@ class LaneMemory:
 class Outcome:
     queries: list
     resets: int
+    waits: list = dataclasses.field(default_factory=list)
+
+    def payload_wait(self, event):
+        for wait in self.waits:
+            if wait.event == event:
+                return wait
+        return None
 
     def lane_queries(self, lane, segment=None):
         return [q for q in self.queries
@@ -702,6 +739,8 @@ class Engine:
         self.descriptors = [[None, None] for _ in range(LANES)]
         self.written = [[[False, False], [False, False]] for _ in range(LANES)]
         self.pending = []
+        self.assigned = [[[], []] for _ in range(LANES)]
+        self.query_edges = [None] * LANES
 
     def actions(self, events):
         # Phases within one edge: control, due updates, queries, data headers, last beats.
@@ -725,6 +764,7 @@ class Engine:
 
     def run(self, events):
         results = []
+        waits = []
         open_packets = set()
         for edge, phase, order, kind, event in self.actions(events):
             self.apply_updates(edge, phase)
@@ -740,12 +780,15 @@ class Engine:
                 if not self.powered:
                     raise ModelError("header at edge %d while the lanes are down" % edge)
                 open_packets.add(order)
+                wait = self.payload_wait(event, order)
+                if wait is not None:
+                    waits.append(wait)
                 self.header(event)
             else:
                 open_packets.discard(order)
                 self.last_beat(event)
         self.mark_cuts(results)
-        return Outcome(results, self.resets)
+        return Outcome(results, self.resets, waits)
 
     # timing of descriptor updates
 
@@ -786,6 +829,20 @@ class Engine:
         self.written[lane][half][region] = False
         self.cancel_updates(lane, half)
 
+    def payload_wait(self, packet, order):
+        header = packet.beats[0]
+        if header & 15 != PKT_DATA or len(packet.beats) == 1:
+            return None
+        lane = (header >> 8) & 7
+        half = (header >> 12) & 1
+
+        # The previous payload for this half moved only once its queries had ended, so
+        # the list starts again here. A packet without payload waits for nothing and keeps it.
+        queries = self.assigned[lane][half]
+        self.assigned[lane][half] = []
+        return PayloadWait(order, packet.header_edge, lane, half, queries,
+                           self.query_edges[lane] == packet.header_edge)
+
     def last_beat(self, packet):
         header = packet.beats[0]
         kind = header & 15
@@ -824,7 +881,11 @@ class Engine:
         command = dispatch(fields["op"], fields["target"], fields["tag"], self.descriptors[lane])
         result = QueryResult(number, event.edge, lane, fields["op"], fields["tag"], fields["target"],
                              command, [], command.status, self.resets, self.power_epoch,
-                             lookup(self.descriptors[lane], fields["tag"]))
+                             assign(fields["op"], fields["tag"], self.descriptors[lane]))
+        self.query_edges[lane] = event.edge
+        if result.served is not None:
+            self.assigned[lane][result.served].append(number)
+
         try:
             result.lane_result = lane_execute(self.memory[lane].view(command.half), command)
         except UnknownContent:

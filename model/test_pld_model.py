@@ -553,6 +553,122 @@ class EngineStreams(unittest.TestCase):
             m.Engine().run([packet, m.CoreReset(25)])
 
 
+class PayloadWaits(unittest.TestCase):
+    """Lane 2 holds tag 5 on half 0 and tag 6 on half 1, lane 3 tag 5, and half 0 of lane 2 is refilled."""
+
+    def setUp(self):
+        self.image = engine_list()
+        events, edge = load(self.image, 2, 0, 5, 0)
+        more, edge = load(engine_list([100, 200, 300], base=0, width=5), 2, 1, 6, edge)
+        events += more
+        more, edge = load(self.image, 3, 0, 5, edge)
+        events += more
+        self.th = edge + 30
+        self.events = events
+        self.refill = len(events)
+        events.append(m.FillPacket(self.th + 1, m.data_packet(2, 0, m.REGION_HIGH, self.image.high[:1]),
+                                   header_edge=self.th))
+
+    def run_queries(self, queries):
+        events = self.events + [m.Query.make(edge, op, lane, tag, target)
+                                for edge, op, lane, tag, target in queries]
+        outcome = m.Engine().run(events)
+        return outcome.queries, outcome.payload_wait(self.refill)
+
+    def test_stop_is_never_waited_for(self):
+        stops = [(self.th + k, m.OP_STOP, 2, tag, 0) for k in range(-4, 5) for tag in (0, 5)]
+        queries, wait = self.run_queries(stops)
+        self.assertEqual({q.status for q in queries}, {m.STOPPED})
+        self.assertEqual({q.served for q in queries}, {None})
+        self.assertEqual(wait.queries, [])
+        self.assertTrue(wait.query_at_header)
+        self.assertEqual(wait.ready_bound(), self.th + 2)
+
+    def test_not_resident_is_never_waited_for(self):
+        # Tag 9 was never loaded, and tag 5 polls the list that the header took away.
+        polls = [(self.th + k, m.OP_SKIP, 2, 9, 0) for k in range(-4, 1)]
+        polls += [(self.th + k, m.OP_DECODE, 2, 5, 0) for k in range(1, 9)]
+        queries, wait = self.run_queries(polls)
+        self.assertEqual({q.status for q in queries}, {m.NOT_RESIDENT})
+        self.assertEqual({q.served for q in queries}, {None})
+        self.assertEqual(wait.queries, [])
+        self.assertEqual(wait.ready_bound(), self.th + 2)
+
+    def test_decode_on_the_header_edge(self):
+        queries, wait = self.run_queries([(self.th, m.OP_DECODE, 2, 5, 8),
+                                          (self.th + 1, m.OP_DECODE, 2, 5, 8)])
+        at_header, after = queries
+        self.assertEqual((at_header.served, at_header.postings, at_header.status), (0, [63, 64], m.ENDED))
+        self.assertEqual((after.served, after.status), (None, m.NOT_RESIDENT))
+        self.assertEqual(wait.queries, [at_header.number])
+        self.assertEqual(wait.ready_bound(self.th + 20), self.th + 22)
+        self.assertEqual(m.ready_bound(self.th, self.th + 20), self.th + 22)
+
+    def test_stream_cut_by_a_later_query(self):
+        queries, wait = self.run_queries([(self.th - 3, m.OP_SKIP, 2, 5, 0),
+                                          (self.th + 2, m.OP_STOP, 2, 0, 0)])
+        skip, stop = queries
+        self.assertTrue(skip.cut)
+        self.assertEqual(wait.queries, [skip.number])
+        self.assertFalse(wait.query_at_header)
+        self.assertEqual(wait.ready_bound(self.th + 9), self.th + 11)
+
+    def test_other_half_and_other_lane(self):
+        queries, wait = self.run_queries([(self.th - 2, m.OP_DECODE, 2, 6, 0),
+                                          (self.th - 1, m.OP_SKIP, 3, 5, 0),
+                                          (self.th, m.OP_DECODE, 2, 6, 1),
+                                          (self.th, m.OP_DECODE, 3, 5, 0)])
+        self.assertEqual([(q.lane, q.served) for q in queries], [(2, 1), (3, 0), (2, 1), (3, 0)])
+        self.assertEqual(wait.queries, [])
+        self.assertTrue(wait.query_at_header)
+        self.assertEqual(wait.ready_bound(), self.th + 2)
+
+        queries, wait = self.run_queries([(self.th, m.OP_DECODE, 3, 5, 0)])
+        self.assertEqual(wait.queries, [])
+        self.assertFalse(wait.query_at_header)
+        self.assertEqual(wait.ready_bound(), self.th + 2)
+
+    def test_bound(self):
+        self.assertEqual(m.ready_bound(100), 102)
+        self.assertEqual(m.ready_bound(100, 131), 133)
+        self.assertEqual(m.ready_bound(100, 97), 102)
+
+    def test_waits_start_again_at_each_payload(self):
+        image = self.image
+        events, edge = load(image, 4, 1, 7, 0)
+        events += [m.Query.make(edge + 20, m.OP_DECODE, 4, 7, 0),
+                   fill(edge + 30, m.data_packet(4, 1, m.REGION_LOW, [])),
+                   m.Query.make(edge + 40, m.OP_DECODE, 4, 7, 0)]
+        header_only = len(events) - 2
+        low = len(events)
+        events.append(m.FillPacket(edge + 52, image.data_packets(4, 1)[1], header_edge=edge + 50))
+        more, edge = load(image, 4, 1, 7, edge + 60)
+        reload = len(events)
+        events += more + [m.Query.make(edge + 16, m.OP_SKIP, 4, 7, 33)]
+        again = len(events)
+        events += load(image, 4, 1, 7, edge + 20)[0]
+        outcome = m.Engine().run(events)
+
+        # A packet without payload records no wait and leaves its queries to the next payload.
+        self.assertIsNone(outcome.payload_wait(header_only))
+        self.assertEqual(outcome.queries[1].status, m.NOT_RESIDENT)
+        self.assertEqual(outcome.payload_wait(low).queries, [0])
+
+        self.assertEqual(outcome.payload_wait(reload).queries, [])
+        self.assertEqual(outcome.payload_wait(again).queries, [2])
+        self.assertEqual(outcome.payload_wait(again + 1).queries, [])
+        self.assertIsNone(outcome.payload_wait(again + 2))
+
+    def test_core_reset_empties_the_list(self):
+        events = self.events[:self.refill] + [m.Query.make(self.th - 10, m.OP_SKIP, 2, 5, 0),
+                                               m.CoreReset(self.th - 5)]
+        events.append(m.FillPacket(self.th + 1, m.data_packet(2, 0, m.REGION_HIGH, self.image.high[:1]),
+                                   header_edge=self.th))
+        outcome = m.Engine().run(events)
+        self.assertEqual(outcome.queries[0].served, 0)
+        self.assertEqual(outcome.payload_wait(len(events) - 1).queries, [])
+
+
 class Packets(unittest.TestCase):
     def test_fields(self):
         self.assertEqual(m.header_beat(m.PKT_DATA, 5, 1, m.REGION_LOW), 0x11502)
