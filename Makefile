@@ -151,6 +151,8 @@ check-floorplan: $(LANE)/place/pld_lane.odb $(BUILD)/pld_top/place/pld_top.odb
 
 # TOP
 TOP := $(BUILD)/pld_top
+# Release 1.2: the functional ECO on the routed top of release 1.1.
+ECO := $(BUILD)/pld_top_eco
 TOP_SDC := constraints/pld_top_func.sdc
 TOP_SDC_SOURCES := $(TOP_SDC) constraints/pld_top_modes.tcl
 
@@ -162,6 +164,7 @@ $(TOP)/synth/pld_top.v: $(TOP)/synth/inputs.stamp
 
 -include flow/top.mk
 -include flow/checks.mk
+-include flow/eco.mk
 -include tools/equiv.mk
 -include tools/xsim.mk
 -include tools/scan_shift.mk
@@ -177,7 +180,7 @@ clean-top:
 .PHONY: check-slack ci
 check-slack:
 	python3 scripts/check_slack.py pld_lane pld_top
-	python3 scripts/check_slack.py pld_lane pld_top --stage final
+	python3 scripts/check_slack.py pld_lane pld_top pld_top_eco --stage final
 
 # The integration run: function checks of both levels beside the flow, its early
 # sign-off, the floorplan and slack checks and the equivalence proofs.
@@ -188,8 +191,8 @@ ci:
 # The final layouts, drawn by the open tool's viewer without a display at
 # full size and then scaled down for the README and the plan.
 .PHONY: doc-pictures
-doc-pictures: $(TOP)/final/pld_top_routed.png $(LANE)/final/pld_lane_routed.png
-	$(PYTHON_EXE) flow/common/shrink_picture.py $(TOP)/final/pld_top_routed.png doc/pld_top_routed.png 1400
+doc-pictures: $(ECO)/final/pld_top_routed.png $(LANE)/final/pld_lane_routed.png
+	$(PYTHON_EXE) flow/common/shrink_picture.py $(ECO)/final/pld_top_routed.png doc/pld_top_routed.png 1400
 	$(PYTHON_EXE) flow/common/shrink_picture.py $(LANE)/final/pld_lane_routed.png doc/pld_lane_routed.png 800
 
 define routed_picture
@@ -303,18 +306,20 @@ $(LANE)/final/pld_lane.gds: $(LANE)/final/inputs.stamp
 # The specification allows SLVT on at most 28% of the cells of each level,
 # counted on the routed netlists, fill and taps left out.
 VT_STAGE ?= final
+VT_TOP ?= $(ECO)
 .PHONY: check-vt
-check-vt: $(LANE)/$(VT_STAGE)/pld_lane.v $(BUILD)/pld_top/$(VT_STAGE)/pld_top.v
+check-vt: $(LANE)/$(VT_STAGE)/pld_lane.v $(VT_TOP)/$(VT_STAGE)/pld_top.v
 	python3 flow/common/cell_mix.py --netlist $(LANE)/$(VT_STAGE)/pld_lane.v --top pld_lane \
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) > $(LANE)/$(VT_STAGE)/cell_mix.txt
-	python3 flow/common/cell_mix.py --netlist $(BUILD)/pld_top/$(VT_STAGE)/pld_top.v --top pld_top \
-	  --lef $(CELL_LEFS) $(LANE_ABSTRACT)/pld_lane.lef > $(BUILD)/pld_top/$(VT_STAGE)/cell_mix.txt
-	python3 scripts/check_vt.py $(LANE)/$(VT_STAGE)/cell_mix.txt $(BUILD)/pld_top/$(VT_STAGE)/cell_mix.txt
+	python3 flow/common/cell_mix.py --netlist $(VT_TOP)/$(VT_STAGE)/pld_top.v --top pld_top \
+	  --lef $(CELL_LEFS) $(LANE_ABSTRACT)/pld_lane.lef > $(VT_TOP)/$(VT_STAGE)/cell_mix.txt
+	python3 scripts/check_vt.py $(LANE)/$(VT_STAGE)/cell_mix.txt $(VT_TOP)/$(VT_STAGE)/cell_mix.txt
 
 # HAND-OFF VIEWS
 # Each level's GDS, netlist, extracted wires, constraints, power intent,
-# abstract and timing views. The kit has one extraction deck, so the SPEF of
-# every corner holds the same wires. MANIFEST.txt lists every file with its
+# abstract and timing views. The top's views are those of the ECO of
+# release 1.2. The kit has one extraction deck, so the SPEF of every corner
+# holds the same wires. MANIFEST.txt lists every file with its
 # size and SHA-256, and the commit and state of the checkout that made them.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
@@ -356,28 +361,30 @@ $(PLAIN_SDC)/pld_top/pld_top_%.sdc: $(CHECK_TOP_DB) $(foreach corner,$(HANDOFF_C
 plain-sdc: $(LANE_PLAIN_SDC) $(TOP_PLAIN_SDC)
 	@cat $(PLAIN_SDC)/pld_lane/compare_*.txt $(PLAIN_SDC)/pld_top/compare_*.txt | grep -v '^pld_.* plain constraints: PASS$$'
 
-handoff: lane-gds lane-abstract top-gds top-abstract $(LANE_PLAIN_SDC) $(TOP_PLAIN_SDC)
+handoff: lane-gds lane-abstract eco-gds eco-abstract $(LANE_PLAIN_SDC) $(TOP_PLAIN_SDC)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/pld_lane $(HANDOFF)/pld_top
 	cp $(LANE)/final/pld_lane.gds $(LANE)/final/pld_lane.v \
 	  $(LANE_ABSTRACT)/pld_lane.lef $(LANE_ABSTRACT)/pld_lane_slow.lib $(LANE_ABSTRACT)/pld_lane_typical.lib \
 	  $(LANE_ABSTRACT)/pld_lane_fast.lib $(LANE_PLAIN_SDC) upf/pld_lane.upf $(HANDOFF)/pld_lane/
-	cp $(TOP)/final/pld_top.gds $(TOP)/final/pld_top.v $(TOP_PLAIN_SDC) \
-	  upf/pld_top.upf $(TOP)/abstract/pld_top.lef $(TOP)/abstract/pld_top_slow.lib \
-	  $(TOP)/abstract/pld_top_typical.lib $(TOP)/abstract/pld_top_fast.lib $(HANDOFF)/pld_top/
+	cp $(ECO)/final/pld_top.gds $(ECO)/final/pld_top.v $(TOP_PLAIN_SDC) \
+	  upf/pld_top.upf $(ECO_ABSTRACT)/pld_top.lef $(ECO_ABSTRACT)/pld_top_slow.lib \
+	  $(ECO_ABSTRACT)/pld_top_typical.lib $(ECO_ABSTRACT)/pld_top_fast.lib $(HANDOFF)/pld_top/
 	cp $(TOP)/floorplan/bumps.csv $(TOP)/floorplan/pins.csv $(TOP)/stitch/scan_chains.txt $(HANDOFF)/pld_top/
 	cp $(LANE)/stitch/scan_chains.txt $(HANDOFF)/pld_lane/
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(LANE)/final/pld_lane.spef $(HANDOFF)/pld_lane/pld_lane_$$corner.spef; \
-	  cp $(TOP)/final/pld_top.spef $(HANDOFF)/pld_top/pld_top_$$corner.spef; \
+	  cp $(ECO)/final/pld_top.spef $(HANDOFF)/pld_top/pld_top_$$corner.spef; \
 	done
 	python3 scripts/handoff_manifest.py $(HANDOFF)
 	python3 scripts/handoff_manifest.py --check $(HANDOFF)
 	@ls -l $(HANDOFF)/pld_lane $(HANDOFF)/pld_top
 
 # SIGN-OFF
-# Both levels from this checkout to GDS, the sign-off command on each, lane
-# first, and the project's own checks of what the command does not measure.
+# Both levels from this checkout to GDS, the top's ECO included, the
+# sign-off command on the lane and on the ECO's top, lane first, and the
+# project's own checks of what the command does not measure, on the same
+# views.
 # Every step runs, and the target fails if any one failed. Each run records
 # its figures in runs/signoff.csv. RELEASE=1 applies the release bars
 # instead, and such a run compares its figures with runs/signoff.csv
@@ -388,7 +395,7 @@ SIGNOFF_FLAGS := $(if $(RELEASE),--release,--record)
 signoff: handoff
 	status=0; \
 	signoff run signoff/pld_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/pld_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/pld_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for target in check-floorplan check-slack check-vt equiv xsim xsim-netbench scan-shift check-clocks flat-timing \
 	  check-ir check-idle-power check-upf; do \
 	  $(MAKE) $$target EQUIV_STAGE=final XSIM_STAGE=final SCAN_SHIFT_STAGE=final || status=1; \

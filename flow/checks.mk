@@ -5,9 +5,10 @@ CHECKS ?= $(BUILD)/checks
 CHECK_LANE_DB ?= $(LANE)/final/pld_lane.odb
 CHECK_LANE_NETLIST ?= $(LANE)/final/pld_lane.v
 CHECK_LANE_SPEF ?= $(LANE)/final/pld_lane.spef
-CHECK_TOP_DB ?= $(TOP)/final/pld_top.odb
-CHECK_TOP_NETLIST ?= $(TOP)/final/pld_top.v
-CHECK_TOP_SPEF ?= $(TOP)/final/pld_top.spef
+CHECK_TOP_DB ?= $(ECO)/final/pld_top.odb
+CHECK_TOP_NETLIST ?= $(ECO)/final/pld_top.v
+CHECK_TOP_SPEF ?= $(ECO)/final/pld_top.spef
+CHECK_TOP_DESIGN ?= pld_top_eco
 CHECK_LANE_VIEW_slow ?= $(TOP_LANE_LIB_slow)
 CHECK_LANE_VIEW_fast ?= $(TOP_LANE_LIB_fast)
 CHECK_LANE_VIEW_typical ?= $(LANE_ABSTRACT)/pld_lane_typical.lib
@@ -98,7 +99,7 @@ flat-timing:
 # The figures come from each level's last sign-off run, whole or with
 # --only ir, and the sum at 1.25 times the peak workload's power must stay
 # within 3%.
-CHECK_TOP_SIGNOFF ?= $(BUILD)/signoff/pld_top/report.json
+CHECK_TOP_SIGNOFF ?= $(BUILD)/signoff/pld_top_eco/report.json
 CHECK_LANE_SIGNOFF ?= $(BUILD)/signoff/pld_lane/report.json
 IR_RAILS := VDD=pld_top:VDD VDD_DEC=pld_top:VDD_DEC+pld_lane:VDD VSS=pld_top:VSS+pld_lane:VSS
 check-ir:
@@ -151,7 +152,8 @@ check-idle-power:
 	@$(call check_inputs,$(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_LANE_SPEF))
 	@rm -rf $(POWER_CHECK_DIR)
 	@mkdir -p $(POWER_CHECK_DIR)
-	@python3 scripts/check_idle_power.py files --cell-models $(RTL_CELL_MODELS) --out $(POWER_CHECK_DIR)/files.f
+	@python3 scripts/check_idle_power.py files --design $(CHECK_TOP_DESIGN) --cell-models $(RTL_CELL_MODELS) \
+	  --out $(POWER_CHECK_DIR)/files.f
 	$(call power_run,peak,$(PEAK_RUN),$(PEAK_WINDOW))
 	$(call power_run,idle,$(IDLE_RUN),$(IDLE_WINDOW))
 	@python3 scripts/check_idle_power.py compare --peak $(POWER_CHECK_DIR)/summary_peak.txt \

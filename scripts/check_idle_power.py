@@ -23,7 +23,7 @@ INSTANTIATED = {"ICG": "GCLK", "fakeram": "rd_out"}
 
 # FILE LIST
 def write_files(args):
-    design = json.loads((ROOT / "designs/pld_top.json").read_text())
+    design = json.loads((ROOT / "designs" / f"{args.design}.json").read_text())
     models = [macro["model"] for macro in design["macros"] if macro.get("model")]
     files = args.cell_models + models + design["files"] + design["bench"]["files"]
     args.out.parent.mkdir(parents=True, exist_ok=True)
@@ -293,6 +293,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     files = commands.add_parser("files", help="file list of the testbench on the RTL")
     files.add_argument("--cell-models", nargs="*", default=[])
+    files.add_argument("--design", default="pld_top", help="design file of the top, by name")
     files.add_argument("--out", required=True, type=Path)
     activity = commands.add_parser("activity", help="activity of a run, for the routed netlists")
     activity.add_argument("--vcd", required=True)

@@ -12,15 +12,18 @@ from pathlib import Path
 # Each group runs in order; the two groups run side by side. A check after a failed
 # check of its group is not run and counts as failed, because its inputs are missing.
 FUNCTION = [
+    ("eco-sources", "make eco-sources"),
     ("model", "python3 -m unittest discover -s model"),
     ("lane-function", "signoff run signoff/pld_lane.toml --only {function} --out build/signoff/function_lane"),
     ("top-function", "signoff run signoff/pld_top.toml --only {function} --out build/signoff/function_top"),
+    ("eco-function", "signoff run signoff/pld_top_eco.toml --only {function} --out build/signoff/function_eco"),
 ]
 FLOW = [
     ("flow", "make lane-gds lane-abstract top-gds"),
     ("lane-early", "signoff run signoff/pld_lane.toml --early build/pld_lane/place/pld_lane.def --out build/signoff/early_lane"),
     ("top-early", "signoff run signoff/pld_top.toml --early build/pld_top/place/pld_top.def --out build/signoff/early_top"),
-    ("floorplan", "make check-floorplan check-power-sources"),
+    ("eco", "make eco-gds"),
+    ("floorplan", "make check-floorplan check-power-sources check-eco-frozen"),
     ("slack", "make check-slack"),
     ("vt-mix", "make check-vt"),
     ("equiv", "make equiv EQUIV_STAGE=final"),
