@@ -453,8 +453,11 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   dict set final_cells $name 1
   if {![dict exists $start_cells $name]} continue
-  if {[dict get $start_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    lappend changed_cells [list [string map {\\ {}} $name] changed]
+  lassign [dict get $start_cells $name] master location orient
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    lappend changed_cells [list [string map {\\ {}} $name] moved]
+  } elseif {$master ne [[$inst getMaster] getName]} {
+    lappend changed_cells [list [string map {\\ {}} $name] resized]
   }
 }
 foreach name [dict keys $start_cells] {
