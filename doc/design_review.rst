@@ -11,9 +11,10 @@ runs called for (run records "Lane route 2" and "Lane route 3"). G1 comes
 from the same check of the change to the top grid that the first measured
 drop called for. H1 to H7 come from reading the routed top's run records,
 constraints and flow, and the same check of the changes that followed,
-among them the clock's entry on the north edge. J1 to J3 come from reading
+among them the clock's entry on the north edge. J1 to J4 come from reading
 release 1.0's documents, run records and interface, and the same check of
-the lane change that J2 called for.
+the lane change that J2 called for and of the top's functional ECO that J4
+called for (release 1.2).
 
 Bench runs are named by the plusargs of the top-level testbench. A cell
 marked planned names a run or script that does not exist yet, or a check
@@ -230,7 +231,8 @@ that runs only once the layout is routed.
      - serious
      - A 4-bit in-use count a lane and half. Misses and STOP count on half
        0, end beats return their half, and ``qry_ready`` is 0 while a count
-       is full.
+       is full. Since release 1.2 they also count on the lane's free count,
+       so that half 0 is busy only for the queries that read it (J4).
      - ``test=races``, ``test=limits``
    * - E2
      - A configuration packet whose header the source holds across a
@@ -457,3 +459,28 @@ that runs only once the layout is routed.
        first clock, and ``make plain-sdc`` fails a file without it.
      - ``make handoff`` and ``make plain-sdc`` from a clean checkout, run
        record "Release 1.1 sign-off run"
+   * - J4
+     - A data payload for half 0 waited for STOP and NOT_RESIDENT queries,
+       which read nothing from the half, because both counted on half 0's
+       in-use count. A host that kept such queries to the lane in flight
+       back to back, for example polling for the list that it was loading,
+       held the fill stream and the channel as long as they came. The
+       payload that it held was the one that would end the NOT_RESIDENT
+       answers. In ``test=fill_progress`` on release 1.1 the payload waited
+       256 cycles behind STOP traffic and 245 behind the polling.
+     - serious
+     - A functional ECO on the routed top. The collector reports the end
+       beats of STOP and NOT_RESIDENT queries also on a free count a lane,
+       which rises and falls at the same edges as half 0's count, and half
+       0 is busy only while its count holds more than the free ones. So a
+       payload waits only for the DECODE and SKIP queries that match its
+       half and were accepted at or before its header, and ``fill_tready``
+       is 1 by cycle max(h, e) + 2 ("Flow control of the fill stream").
+       ``qry_ready``, the drain and power-down are unchanged. The same
+       cases were worked through the change: a STOP that cuts a waited
+       stream (REPLACED end beat counts on the stream's half), a query at
+       the header edge, 14 open queries (the 4-bit free count holds them),
+       a core reset and a power-down (every count clears or drains).
+     - bench ``test=fill_progress`` (patch in ``eco/``), the bound checked
+       on every data payload of every run, model tests, ECO equivalence
+       proof, run record "Functional ECO of the payload wait"
