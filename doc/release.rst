@@ -118,10 +118,10 @@ Not checked, or checked in part:
   and the top's on 696 of 3,480, a fifth of each die, with 22,888 and
   733,585 markers in 10 and 15 such rules not judged. Seeds 2 and 3 at the
   lane passed on the same layout, and the three lane runs together checked
-  124 of the 330 windows (37.6%). No extra seed of the top finished within
-  the session: one takes about 8.7 CPU hours, and the runs that were
-  started were stopped to leave the machine to the sign-off runs (run
-  record "Release 1.1 sign-off run").
+  124 of the 330 windows (37.6%). Seeds 2 and 3 at the top, run later on
+  the same layout, passed too, and the three top runs together checked
+  1,372 of its 3,480 windows (39.4%) (run record "Release 1.1 sign-off
+  run").
 - LVS: ASAP7 has no LVS deck here. The command traces the GDS's metal and
   vias to the cells' pins and extracts no device, and at the top it takes
   the lanes as traced to their pins without looking inside them.

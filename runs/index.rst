@@ -290,3 +290,12 @@ typical view only, so every slack that crosses a macro is an estimate.
      - 1 track at global route
      - 0 router, deck passes
      - 8,297 um2 of cells, 694.1 mW at peak
+   * - Functional ECO of the payload wait
+     - b9f359b
+     - ECO stage on the routed top of release 1.1; equivalence to the patched RTL proved
+     - +4.0 (15 ps repair margin), +19.0 (40 ps), as at the start
+     - 0
+     - +8.5 at FF, as at the start
+     - not run (incremental route)
+     - 0 router
+     - 337 cells added, 80 by repair, 46 removed, 722 nets routed again

@@ -108,8 +108,22 @@ in rules that stock blocks also break. With the signing run's draw the
 three runs checked 124 of the lane's 330 windows, 37.6% of its area
 (``scripts/drc_windows.py``).
 
-No extra seed of the top's DRC finished. One seed takes about 8.7 CPU hours
-at this size (696 windows of about 45 CPU seconds each). A first attempt on
-the release 1.0 layouts and two on these layouts were stopped, at 160, 156
-and 177 windows, to leave the machine to the sign-off runs, so the top's
-DRC covers the signing run's 696 of 3,480 windows, 20.0% of the die.
+The top's DRC ran again on the same layout with ``--seed 2`` and
+``--seed 3``, side by side at ``-j 5`` each, in a later session (the build
+of this run, ``signoff run signoff/pld_top.toml --only drc --seed N``). Each
+took 83 to 84 minutes of wall time, and both passed:
+
+::
+
+   seed 2: PASS  drc  3 of 3 items passed, 4997 s
+           note: the deck ran on 696 of the die's 3480 windows; --seed draws others
+           note: 733554 markers lie in 15 rules that stock blocks break too, and are not judged
+   seed 3: PASS  drc  3 of 3 items passed, 5059 s
+           note: 720614 markers lie in 15 rules that stock blocks break too, and are not judged
+
+``scripts/drc_windows.py`` names a window by the centre of its small
+shapes and finds 688, 689 and 690 distinct windows in the three draws of
+696 (a few windows of each draw share a centre with another). Together
+they checked 1,372 of the top's 3,480 windows, 39.4% of the die. Earlier
+attempts, on the release 1.0 layouts and on these, had been stopped at
+160, 156 and 177 windows to leave the machine to the sign-off runs.
