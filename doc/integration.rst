@@ -358,17 +358,21 @@ inverted. The pattern tools must follow each chain's length, which comes
 with the netlist. Chains 0 to 7 pass through every lane, and the lanes'
 scan inputs are held at 0 while the rail is off. Scan tests must therefore
 run with VDD_DEC on and the lanes powered up (``pm_req`` low after a core
-reset).
+reset). The 49 registers that release 1.2's functional ECO added to the
+top (the dispatcher's free counts and their flags, and the collector's
+free end-beat flags) are on no chain, and the chain lengths are those of
+release 1.1.
 
 Status of the views
 -------------------
 
-Both levels are routed and streamed to GDS. ``make handoff`` built every
-view above, with its manifest, in a clean checkout in run record "Release
-1.1 sign-off run" (release commit 8a99d96), and every plain SDC passed its
-comparison in every mode at every corner. The lane is signed off (SIGNOFF
-PASS with the release bars). The top ends SIGNOFF FAIL with the release
-bars, with its mutant check as the one open item, listed in the README and
-in ``signoff/pending``. The Liberty views of the lane rest on a
-typical-only SRAM model, so the top's timing figures across the lanes are
-estimates.
+Both levels are routed and streamed to GDS, and the top's views are those
+of release 1.2's functional ECO. ``make handoff`` built every view above,
+with its manifest, in a clean checkout in run record "Release 1.2 sign-off
+run" (release commit b9f359b), and every plain SDC passed its comparison
+in every mode at every corner. The ECO keeps the top's ports, pins and
+outline of release 1.1. The lane is signed off (SIGNOFF PASS). The ECO'd
+top ends SIGNOFF OPEN, with its mutant check as the one open item, listed
+in the README and in ``signoff/pending``. The Liberty views of the lane
+rest on a typical-only SRAM model, so the top's timing figures across the
+lanes are estimates.

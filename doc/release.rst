@@ -1,6 +1,158 @@
 Anthracite-PLD release notes
 ============================
 
+Release 1.2
+-----------
+
+Release 1.2 is the engine at commit b9f359b. It changes the top's logic by
+a functional ECO on the routed top of release 1.1, so that a data payload
+no longer waits for STOP and NOT_RESIDENT queries (design review J4). The
+lanes do not change. The frozen RTL and flow stay as they are, and make
+still builds release 1.1's top from them byte for byte (the clean run below
+gave the same final DEF and netlist as release 1.1's). The RTL and
+testbench changes are patches in ``eco/``, which make applies to copies,
+and the ECO is a scripted stage on release 1.1's routed database with a
+sign-off configuration of its own (``signoff/pld_top_eco.toml``). Its
+sign-off comes from one ``make signoff`` in a clean checkout (run record
+"Release 1.2 sign-off run"). The lane is signed off. The ECO'd top is not:
+it ends SIGNOFF OPEN on its mutant check alone, with the draw and survivors
+of release 1.1, on a ``tool:`` row.
+
+Changes since 1.1
+~~~~~~~~~~~~~~~~~
+
+- Top (design review J4): a STOP, or a DECODE or SKIP that matches no half,
+  is assigned to no half. The collector also reports STOPPED and
+  NOT_RESIDENT end beats on a free count a lane, and half 0 is busy only
+  while its in-use count holds more than the free ones. A payload waits
+  only for the DECODE and SKIP queries that match its half and were
+  accepted at or before its header, and ``fill_tready`` is 1 by cycle
+  max(h, e) + 2 (interface, "Flow control of the fill stream"; integration
+  notes, "Fill stream flow control"). ``qry_ready``, the drain and
+  power-down are unchanged. The model follows it.
+- Testbench (patch in ``eco/``): the run ``test=fill_progress`` keeps STOPs
+  and polls for the list being loaded back to back across half-0 headers,
+  checks the bound on every data payload of every run and prints
+  ``payload_wait_cycles``. On release 1.1 it fails with 256 cycles, and
+  ``random``, ``races`` and ``resets`` fail on the same check. The bench
+  has twelve runs.
+- ECO stage (run record "Functional ECO of the payload wait"): 51 changed
+  registers found by random simulation against the routed netlist, 337
+  cells added from the patched netlist's cones with 250 routed nets reused,
+  80 more by repair, 46 dead cells removed, 722 nets routed again, no
+  router violation. Setup +19.0 ps at SS and hold +8.5 ps at FF, as at the
+  start. The equivalence check proves the ECO's netlist equal to the
+  patched RTL.
+- Hand-off: the top's GDS, netlist, SPEF, abstract, timing views and plain
+  SDCs come from the ECO'd top.
+
+Sign-off verdicts
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict with ``--record``
+     - checks
+   * - ``pld_lane``
+     - SIGNOFF PASS
+     - 28 passed, 6 not applicable (frozen, antenna, rebuilt, levels,
+       faults, record)
+   * - ``pld_top_eco``
+     - SIGNOFF OPEN
+     - 29 passed, mutants open on its ``tool:`` row, 4 not applicable
+       (antenna, rebuilt, faults, record)
+
+The run used ``--record``, not the release bars, because the ECO'd top had
+no figures in ``runs/signoff.csv`` yet; it wrote them. The lane's layout
+is byte for byte release 1.1's, which passed the release bars. Every own
+check of ``make signoff`` passed on the lane and the ECO'd top: floorplan,
+slack, SLVT, the equivalence of both final netlists (the ECO's against
+the patched RTL), the four-state reset, isolation and testbench runs, the
+testbench on the ECO's netlist, the scan shift of all nine chains, the
+clock check at SS, TT and FF, flat timing, drop per rail, idle power and
+the UPF check. ``make handoff`` in the same run wrote the manifest and
+checked the folder against it.
+
+.. list-table:: Main figures of the ECO'd top (SS with 5% OCV unless the row says otherwise)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - setup slack, every mode at SS, TT and FF
+     - +24.9 ps
+     - +21.6 ps
+   * - hold slack
+     - +7.8 ps
+     - +8.1 ps
+   * - flat timing of both levels, setup and hold
+     - +16.0 ps, +8.4 ps
+     - +16.0 ps, +8.4 ps
+   * - placed cells, cell area
+     - 59,144, 8,297.2 um2
+     - 59,515, 8,341.9 um2
+   * - power at peak, typical corner, with the lanes
+     - 694.1 mW
+     - 694.2 mW
+   * - drop of both levels at 1.25 times peak (VDD, VDD_DEC, VSS)
+     - 1.148%, 2.158%, 2.460%
+     - 1.149%, 2.158%, 2.460% against 3%
+   * - idle standard-cell power
+     - 13.1% of peak
+     - 13.1% of peak
+   * - longest payload wait past max(h, e)
+     - 256 cycles (patched testbench)
+     - 2 cycles, goal at most 2
+
+Open, waived and unchecked items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Open, on the pending list:
+
+- ``pld_top_eco:mutants`` (``tool:``), beside ``pld_top:mutants`` for the
+  top of release 1.1. The ECO'd top draws the same mutants outside the
+  patched logic and leaves the same five survivors, 25 of 30 against 26,
+  18 of 20 in control logic. The causes and the three missed attempts are
+  those of release 1.1 below. The one mutant drawn in the patched logic is
+  caught by ``test=fill_progress``.
+
+The ECO's frozen table lists, each as an exception with its reason, the
+46 cells that the ECO removed as dead logic, the 14 resized cells that the
+legalizer shifted and the 49 new registers on the clock tree. The other
+allowances, the timing exceptions and the estimates are those of release
+1.0 below.
+
+Not checked, or checked in part:
+
+- The release bars were not applied to this release's run.
+- DRC: the signing run's deck ran on 696 of the top's 3,480 windows, with
+  740,418 markers in 16 rules that stock blocks also break not judged.
+  V1.S.4 is new among them: 48 markers around cells that the ECO resized
+  and shifted. The extra seeds of release 1.1 ran on its layout, not on
+  the ECO's.
+- LVS, pattern generation, current density, the top's power with the lanes
+  off and the extraction corners, as in 1.1.
+- Scan does not reach the ECO's 49 new registers.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The lane's LEF closes M6 over the lane apart from its edges.
+- The clock's pin is on the north edge, in the channel between lanes 1 and
+  2 (integration notes, "Clocks").
+- The engine has more placed cells than the specification's "about
+  300,000" (plan, "Size").
+- The ECO's 49 new registers are on no scan chain, and its routing left 48
+  V1.S.4 markers that the sign-off command does not judge.
+- Hold repair at global route can put more buffers on a path than its hold
+  check needs.
+
+The weakness of release 1.1 in which a payload for half 0 waited for STOP
+and NOT_RESIDENT queries is fixed by this release.
+
+
 Release 1.1
 -----------
 

@@ -152,3 +152,6 @@ Not checked here
   equivalence proof would show.
 * The new registers are not on a scan chain, so scan does not reach them
   (49 of 11,212 registers of the top).
+* The router's own check found no violation, but the sign-off deck found
+  48 V1.S.4 markers around resized and shifted cells, a rule that the
+  command does not judge (run record "Release 1.2 sign-off run").

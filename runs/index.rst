@@ -299,3 +299,12 @@ typical view only, so every slack that crosses a macro is an estimate.
      - not run (incremental route)
      - 0 router
      - 337 cells added, 80 by repair, 46 removed, 722 nets routed again
+   * - Release 1.2 sign-off run
+     - b9f359b
+     - ``make signoff``: lane SIGNOFF PASS; ECO'd top SIGNOFF OPEN (mutants, a tool row); every own check passes
+     - sign-off +21.6, flat +16.0
+     - 0
+     - sign-off +8.1, flat +8.4
+     - not run (incremental route)
+     - 0 router, deck passes
+     - 8,342 um2 of cells, 694.2 mW at peak
