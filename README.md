@@ -76,20 +76,20 @@ logic and leaves the same survivors:
   the main testbench, and 18 of 20 in control logic. The row is a `tool:`
   row, and the release 1.2 run tried it again with the command as installed
   (1.6d), with the same result. The one mutant drawn in the ECO's logic is
-  caught by `test=fill_progress`. Two survivors hold an SRAM enable on, so all they change is a
-  macro's pins in cycles whose reads no output uses. The command sets such
-  survivors aside by its own rule, but it does not try at this design's
-  size. Our own check stands in: the four-state testbench of
-  `make xsim-bench` has a watcher in every macro model, which fails on
+  caught by `test=fill_progress`. Two survivors hold an SRAM enable on, so
+  all they change is a macro's pins in cycles whose reads no output uses.
+  The command sets such survivors aside by its own rule, but it does not try
+  at this design's size. Our own check stands in: the four-state testbench
+  of `make xsim-bench` has a watcher in every macro model, which fails on
   both of the command's mutated designs (run record "Top mutants and the
   set-aside rule"). Two more survivors (a count reload of an unchanged
-  value, and the pm_clk alive flag one cycle early) change no output in
-  any run, and the command's proofs leave them undecided. The last holds a
-  lane's stream end open while postings are left. It changes no cycle of
-  any run, with the new lists of long empty runs on every lane, because a
-  high-word read in flight also holds the stream open, and since the lane
-  stops a stream at the bits its half holds no input is left that shows it
-  (design review J1 and J2). Three attempts have missed the bar.
+  value, and the pm_clk alive flag one cycle early) change no output in any
+  run, and the command's proofs leave them undecided. The last holds a
+  lane's stream end open while postings are left. It changes no cycle of any
+  run, with the new lists of long empty runs on every lane, because a
+  high-word read in flight also holds the stream open, and since the lane stops a
+  stream at the bits its half holds no input is left that shows it (design
+  review J1 and J2). Three attempts have missed the bar.
 
 ## DRC and LVS as run
 
