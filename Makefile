@@ -380,6 +380,16 @@ handoff: lane-gds lane-abstract eco-gds eco-abstract $(LANE_PLAIN_SDC) $(TOP_PLA
 	python3 scripts/handoff_manifest.py --check $(HANDOFF)
 	@ls -l $(HANDOFF)/pld_lane $(HANDOFF)/pld_top
 
+# MUTANT SURVIVOR PROOFS
+# Two top survivors that the mutation check leaves undecided at this size,
+# each proved equal to the RTL on its own cone, on the frozen RTL and on the
+# ECO's patched copy. BAD=1 puts copies that do differ in their place, and
+# the target then fails.
+.PHONY: survivor-proofs
+survivor-proofs: eco-sources
+	python3 scripts/survivor_proofs.py --rtl rtl --work $(BUILD)/formal/frozen $(if $(BAD),--bad)
+	python3 scripts/survivor_proofs.py --eco --rtl $(ECO_SRC)/rtl --work $(BUILD)/formal/eco $(if $(BAD),--bad)
+
 # SIGN-OFF
 # Both levels from this checkout to GDS, the top's ECO included, the
 # sign-off command on the lane and on the ECO's top, lane first, and the
@@ -397,7 +407,7 @@ signoff: handoff
 	signoff run signoff/pld_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/pld_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for target in check-floorplan check-slack check-vt equiv xsim xsim-netbench scan-shift check-clocks flat-timing \
-	  check-ir check-idle-power check-upf; do \
+	  check-ir check-idle-power check-upf survivor-proofs; do \
 	  $(MAKE) $$target EQUIV_STAGE=final XSIM_STAGE=final SCAN_SHIFT_STAGE=final || status=1; \
 	done; \
 	exit $$status

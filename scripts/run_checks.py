@@ -17,6 +17,7 @@ FUNCTION = [
     ("lane-function", "signoff run signoff/pld_lane.toml --only {function} --out build/signoff/function_lane"),
     ("top-function", "signoff run signoff/pld_top.toml --only {function} --out build/signoff/function_top"),
     ("eco-function", "signoff run signoff/pld_top_eco.toml --only {function} --out build/signoff/function_eco"),
+    ("survivor-proofs", "make survivor-proofs"),
 ]
 FLOW = [
     ("flow", "make lane-gds lane-abstract top-gds"),
