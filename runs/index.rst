@@ -308,3 +308,12 @@ typical view only, so every slack that crosses a macro is an estimate.
      - not run (incremental route)
      - 0 router, deck passes
      - 8,342 um2 of cells, 694.2 mW at peak
+   * - Proofs of two top mutant survivors
+     - 8d221de
+     - ``make survivor-proofs``: survivors 12 and 23 equal to the RTL on their cones, frozen and ECO's RTL
+     -
+     -
+     -
+     -
+     -
+     - copies that differ fail (``BAD=1``)

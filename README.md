@@ -82,12 +82,15 @@ logic and leaves the same survivors:
   at this design's size. Our own check stands in: the four-state testbench
   of `make xsim-bench` has a watcher in every macro model, which fails on
   both of the command's mutated designs (run record "Top mutants and the
-  set-aside rule"). Two more survivors (a count reload of an unchanged
-  value, and the pm_clk alive flag one cycle early) change no output in any
-  run, and the command's proofs leave them undecided. The last holds a
-  lane's stream end open while postings are left. It changes no cycle of any
-  run, with the new lists of long empty runs on every lane, because a
-  high-word read in flight also holds the stream open, and since the lane stops a
+  set-aside rule"). Two more survivors (the collector's slot 6 stage loading
+  in every cycle, and the pm_clk alive flag one cycle early) change no
+  output in any run, and the command's proofs leave them undecided. Our own
+  proofs of `make survivor-proofs` stand in: each shows its mutant's cone
+  equal to the RTL with every input free, on the frozen and the patched RTL
+  (run record "Proofs of two top mutant survivors"). The last holds a lane's
+  stream end open while postings are left. It changes no cycle of any run,
+  with the new lists of long empty runs on every lane, because a high-word
+  read in flight also holds the stream open, and since the lane stops a
   stream at the bits its half holds no input is left that shows it (design
   review J1 and J2). Three attempts have missed the bar.
 
@@ -161,10 +164,10 @@ functional ECO of release 1.2 on the routed top and its GDS, the early
 sign-off check of both placed layouts, the floorplan, feed point, frozen
 table, slack and router violation, and SLVT checks, the equivalence proofs
 of the final netlists (the ECO's against the patched RTL), the four-state
-reset and isolation checks and the scan shift simulation through every
-chain. The function checks also run on the ECO's configuration, with the
-patched RTL and testbench. It ends with a line of passed and failed
-checks.
+reset and isolation checks, the scan shift simulation through every chain
+and the proofs of two top mutant survivors. The function checks also run on
+the ECO's configuration, with the patched RTL and testbench. It ends with a
+line of passed and failed checks.
 
 `make signoff` builds both levels, the top's functional ECO and their
 hand-off views from this checkout, runs the sign-off command on the lane
@@ -194,6 +197,7 @@ top's sign-off.
 | `make xsim`, `make scan-shift` | the four-state and scan shift simulations |
 | `make check-floorplan`, `make check-slack`, `make check-vt` | the floorplan, slack and SLVT checks |
 | `make equiv` | the last netlists against the RTL |
+| `make survivor-proofs` | proofs that top mutant survivors 12 and 23 change no output (`BAD=1` puts copies that differ in their place) |
 | `make synth-counts` | the lane at D = 2, 3 and 4 |
 | `make doc-pictures`, `make doc-ir` | the layout pictures and the drop maps in doc/ |
 
