@@ -24,7 +24,7 @@ EQUIV := eqcheck
 
 # TOOLS ON THE PATH
 # Everything the flow and the checks start, found before any of them runs.
-PREREQUISITE_COMMANDS := $(SYNTH) $(PNR) $(SIM) $(EQUIV) openroad sta yosys yosys-abc klayout verilator python3
+PREREQUISITE_COMMANDS := $(SYNTH) $(PNR) $(SIM) $(EQUIV) openroad sta yosys yosys-abc sby yosys-smtbmc z3 klayout verilator python3
 .PHONY: check-tools
 check-tools:
 	@status=0; \
