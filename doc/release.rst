@@ -17,6 +17,9 @@ sign-off comes from one ``make signoff`` in a clean checkout (run record
 "Release 1.2 sign-off run"). The lane is signed off. The ECO'd top is not:
 it ends SIGNOFF OPEN on its mutant check alone, with the draw and survivors
 of release 1.1, on a ``tool:`` row.
+A later ``make signoff RELEASE=1`` in a clean checkout of commit e1b442a
+applied the release bars to the same layouts, byte for byte, with the
+same outcome (run record "Release 1.2 with the release bars").
 
 Changes since 1.1
 ~~~~~~~~~~~~~~~~~
@@ -65,7 +68,10 @@ Sign-off verdicts
        (antenna, rebuilt, faults, record)
 
 The run used ``--record``, not the release bars, because the ECO'd top had
-no figures in ``runs/signoff.csv`` yet; it wrote them. The lane's layout
+no figures in ``runs/signoff.csv`` yet; it wrote them. The run with the
+release bars then gave the lane SIGNOFF PASS (29 passed, record 22 of 22)
+and the ECO'd top SIGNOFF FAIL, 30 passed and mutants failed, since the
+release bars let no pending row keep a check open (record 25 of 25). The lane's layout
 is byte for byte release 1.1's, which passed the release bars. Every own
 check of ``make signoff`` passed on the lane and the ECO'd top: floorplan,
 slack, SLVT, the equivalence of both final netlists (the ECO's against
@@ -116,7 +122,10 @@ Open, on the pending list:
   patched logic and leaves the same five survivors, 25 of 30 against 26,
   18 of 20 in control logic. The causes and the three missed attempts are
   those of release 1.1 below. The one mutant drawn in the patched logic is
-  caught by ``test=fill_progress``.
+  caught by ``test=fill_progress``. Survivors 12 and 23 are proved to
+  change no output on their cones, on the frozen and the patched RTL
+  (``make survivor-proofs``, run record "Proofs of two top mutant
+  survivors").
 
 The ECO's frozen table lists, each as an exception with its reason, the
 46 cells that the ECO removed as dead logic, the 14 resized cells that the
@@ -126,12 +135,12 @@ allowances, the timing exceptions and the estimates are those of release
 
 Not checked, or checked in part:
 
-- The release bars were not applied to this release's run.
 - DRC: the signing run's deck ran on 696 of the top's 3,480 windows, with
   740,418 markers in 16 rules that stock blocks also break not judged.
   V1.S.4 is new among them: 48 markers around cells that the ECO resized
-  and shifted. The extra seeds of release 1.1 ran on its layout, not on
-  the ECO's.
+  and shifted. ``--seed 2`` on the ECO's layout passed, found 47 V1.S.4
+  markers in the same places, and with the signing draw covered 1,077 of
+  the 3,480 windows (30.9%). A run of ``--seed 3`` was stopped early.
 - LVS, pattern generation, current density, the top's power with the lanes
   off and the extraction corners, as in 1.1.
 - Scan does not reach the ECO's 49 new registers.

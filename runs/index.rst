@@ -317,3 +317,12 @@ typical view only, so every slack that crosses a macro is an estimate.
      -
      -
      - copies that differ fail (``BAD=1``)
+   * - Release 1.2 with the release bars
+     - e1b442a
+     - ``make signoff RELEASE=1``: lane SIGNOFF PASS; ECO'd top SIGNOFF FAIL (mutants, a tool row); every own check passes
+     - sign-off +21.6, flat +16.0
+     - 0
+     - sign-off +8.1, flat +8.4
+     - not run (layouts of the release 1.2 run, byte for byte)
+     - 0 router, deck passes; ``--seed 2`` passes
+     - 8,342 um2 of cells, 694.2 mW at peak

@@ -27,7 +27,11 @@ checkout (run record "Release 1.2 sign-off run"). The ECO'd top is **not
 signed off**: in the same run it ends SIGNOFF OPEN with 29 checks passed
 and its mutant check open on a `tool:` row of `signoff/pending` (see Open
 items). Every own check of `make signoff` passed on the lane and the ECO'd
-top. Both levels are routed to GDS at full size at 714 ps with no router
+top. A later run with the release bars, `make signoff RELEASE=1` in a clean
+checkout of commit e1b442a, built the same layouts byte for byte and gave
+the lane SIGNOFF PASS (29 checks) and the ECO'd top SIGNOFF FAIL on the
+same mutant check alone, with 30 checks passed and every own check passing
+(run record "Release 1.2 with the release bars"). Both levels are routed to GDS at full size at 714 ps with no router
 violation. The release notes ("Anthracite-PLD release notes" in doc/) give
 what changed and every open, waived or unchecked item of each release.
 
@@ -74,8 +78,8 @@ logic and leaves the same survivors:
 
 - The mutation check catches 25 of 30 mutants at the top, against 26, with
   the main testbench, and 18 of 20 in control logic. The row is a `tool:`
-  row, and the release 1.2 run tried it again with the command as installed
-  (1.6d), with the same result. The one mutant drawn in the ECO's logic is
+  row, and the release 1.2 runs tried it again with the command as installed
+  (1.6d), with and without the release bars, with the same result. The one mutant drawn in the ECO's logic is
   caught by `test=fill_progress`. Two survivors hold an SRAM enable on, so
   all they change is a macro's pins in cycles whose reads no output uses.
   The command sets such survivors aside by its own rule, but it does not try
@@ -107,8 +111,14 @@ router did not flag (run record "Release 1.2 sign-off run"). On the layouts
 of release 1.1, which the ECO keeps outside its change, `--seed 2` and
 `--seed 3` passed at both levels, and with the signing draw they checked
 124 of the lane's 330 windows (37.6%) and 1,372 of the top's 3,480 (39.4%)
-(`scripts/drc_windows.py`, run record "Release 1.1 sign-off run"). No extra
-seed ran on the ECO's layout.
+(`scripts/drc_windows.py`, run record "Release 1.1 sign-off run"). On the
+ECO's layout `--seed 2` passed too, with 741,859 markers in the same 16
+rules (47 of them V1.S.4, in the same places), and with the signing draw it
+checked 1,077 of the top's 3,480 windows (30.9%) (run record "Release 1.2
+with the release bars"). Each of the five draws at the top, three on the
+layout of release 1.1 and two on the ECO's, checked windows in the west
+of the spine where the V1.S.4 markers lie, and none of the three found a
+V1.S.4 marker there.
 
 There is no LVS deck for ASAP7 here. The command's LVS traces the GDS's
 metal and vias to the cells' pins and extracts no device, and checks wells,
