@@ -87,7 +87,7 @@ module collect_survivor (
   );
 
   // SLOT INPUTS
-  // Slots 2 and 6 come from the relay as in the top, the others are free and shared.
+  // Slots 2 and 6 come from the relay as in the top, the others are free and drive both copies.
   logic [7:0]    in_valid;
   logic [23:0]   in_count;
   logic [1023:0] in_data;
