@@ -16,10 +16,11 @@ sign-off configuration of its own (``signoff/pld_top_eco.toml``). Its
 sign-off comes from one ``make signoff`` in a clean checkout (run record
 "Release 1.2 sign-off run"). The lane is signed off. The ECO'd top is not:
 it ends SIGNOFF OPEN on its mutant check alone, with the draw and survivors
-of release 1.1, on a ``tool:`` row.
-A later ``make signoff RELEASE=1`` in a clean checkout of commit e1b442a
-applied the release bars to the same layouts, byte for byte, with the
-same outcome (run record "Release 1.2 with the release bars").
+of release 1.1, on a ``tool:`` row. A later ``make signoff RELEASE=1`` in
+a clean checkout of commit e1b442a applied the release bars to the same
+layouts, byte for byte. The same checks passed, and the top's mutant check
+failed, since the release bars let no pending row keep a check open (run
+record "Release 1.2 with the release bars").
 
 Changes since 1.1
 ~~~~~~~~~~~~~~~~~
@@ -71,15 +72,15 @@ The run used ``--record``, not the release bars, because the ECO'd top had
 no figures in ``runs/signoff.csv`` yet; it wrote them. The run with the
 release bars then gave the lane SIGNOFF PASS (29 passed, record 22 of 22)
 and the ECO'd top SIGNOFF FAIL, 30 passed and mutants failed, since the
-release bars let no pending row keep a check open (record 25 of 25). The lane's layout
-is byte for byte release 1.1's, which passed the release bars. Every own
-check of ``make signoff`` passed on the lane and the ECO'd top: floorplan,
-slack, SLVT, the equivalence of both final netlists (the ECO's against
-the patched RTL), the four-state reset, isolation and testbench runs, the
-testbench on the ECO's netlist, the scan shift of all nine chains, the
-clock check at SS, TT and FF, flat timing, drop per rail, idle power and
-the UPF check. ``make handoff`` in the same run wrote the manifest and
-checked the folder against it.
+release bars let no pending row keep a check open (record 25 of 25). The
+lane's layout is byte for byte release 1.1's, which passed the release
+bars. Every own check of ``make signoff`` passed on the lane and the ECO'd
+top: floorplan, slack, SLVT, the equivalence of both final netlists (the
+ECO's against the patched RTL), the four-state reset, isolation and
+testbench runs, the testbench on the ECO's netlist, the scan shift of all
+nine chains, the clock check at SS, TT and FF, flat timing, drop per rail,
+idle power and the UPF check. ``make handoff`` in the same run wrote the
+manifest and checked the folder against it.
 
 .. list-table:: Main figures of the ECO'd top (SS with 5% OCV unless the row says otherwise)
    :header-rows: 1
