@@ -62,7 +62,8 @@
       "+test=power",
       "+test=resets",
       "+test=reset_min +seed=3",
-      "+test=idle"
+      "+test=idle",
+      "+test=stream_window"
     ]
   },
   "spec": "doc/interface.rst",

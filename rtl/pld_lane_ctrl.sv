@@ -351,6 +351,8 @@ module pld_lane_ctrl
   // WORD WINDOW
   // Slot 0 holds the current word and slot 1 the next, and the others hold
   // words fetched ahead. Words enter at the first free slot and leave from slot 0.
+  // A used-up word leaves even while slot 1 is empty, so that its place can
+  // read ahead again.
   localparam int SLOTS = 4;
 
   logic [SLOTS-1:0] slot_valid;
@@ -464,7 +466,7 @@ module pld_lane_ctrl
       end
     end
     consumed = run & (available <= 9'(take));
-    shift = consumed & slot_valid[1] & (st_remain != 17'(take));
+    shift = consumed & (st_remain != 17'(take));
     done = st_active & ((st_remain == 17'd0) | st_end);
   end
 

@@ -35,6 +35,9 @@ package pld_tb_pkg;
   localparam int RATE_LIMIT = 7200;
   localparam int IDLE_WINDOW = 2400;
   localparam int IDLE_SETTLE = 100;      // cycles for the lane clock hold-off before the idle window
+  localparam int WINDOW_WORDS = 220;      // high words of the stream window run, one posting each
+  localparam int WINDOW_HEAD = 20;        // posting beats before the steady part of its stream
+  localparam int WINDOW_TAIL = 10;        // and after it
 
   // MACRO ENABLE WINDOWS
   // Buffer macros are numbered 4 * region + 2 * half + slice, and the pointer
@@ -2036,6 +2039,90 @@ package pld_tb_pkg;
         fail($sformatf("forward skip took %0d cycles, bound %0d", worst_skip, SKIP_BOUND));
     endtask
 
+    // RUN: STREAM WINDOW
+
+    // Word w holds one set bit, at 256w + r(w), so with B = 0 and L = 0 the
+    // list is x(w) = 256w + r(w) - w. Bit 255 followed by bit 0 of the next
+    // word would give one document number twice, so that pair is not drawn.
+    function posting_list sparse_word_list(int words);
+      int unsigned documents[$];
+      int r = 0;
+      for (int w = 0; w < words; w++) begin
+        r = (w > 0 && r == 255) ? rng_range(1, 255) : rng_below(256);
+        documents.push_back(256 * w + r - w);
+      end
+      return fixed_list(0, 0, documents);
+    endfunction
+
+    // A DECODE from index 0 on an idle lane. The window's four places each
+    // turn over in five cycles, a read and four cycles to the window, so the
+    // steady part of the stream passes a word every 1.25 cycles.
+    task stream_window(int lane, int half, int words);
+      posting_list list = sparse_word_list(words);
+      fill_packet packet;
+      expect_item item;
+      int cycle[$];
+      int count[$];
+      int first;
+      int last;
+      int span;
+      int postings = 0;
+
+      if (!list.fits() || list.count != words || list.high_word.size() != words)
+        bench_error("the list of one posting a word does not fit its half");
+      packet = send_list(list, lane, half);
+      wait_packet(packet);
+      query(OP_DECODE, lane, list.tag, 0, packet.done_cycle + DESC_DELAY);
+      wait_accepted();
+      item = last_item[lane];
+      settle();
+
+      // every posting, then ENDED
+      if (!item.closed || item.half != half || item.status != ST_ENDED || item.total != words ||
+          item.pos != words || item.beat_count.size() == 0 || item.beat_count[$] != 0) begin
+        fail($sformatf("lane %0d half %0d: %s gave %0d of %0d postings and %0d beats", lane, half, item_name(item),
+                       item.pos, words, item.beat_count.size()));
+        return;
+      end
+
+      // posting beats of the steady part
+      foreach (item.beat_count[k])
+        if (item.beat_count[k] > 0) begin
+          cycle.push_back(item.beat_cycle[k]);
+          count.push_back(item.beat_count[k]);
+        end
+      first = WINDOW_HEAD;
+      last = cycle.size() - 1 - WINDOW_TAIL;
+      if (last - first < words / 2) begin
+        fail($sformatf("lane %0d half %0d: %0d posting beats for %0d words leave no steady part", lane, half,
+                       cycle.size(), words));
+        return;
+      end
+      span = cycle[last] - cycle[first];
+      for (int k = first + 1; k <= last; k++)
+        postings += count[k];
+      $display("stream_window: lane %0d half %0d, %0d words, steady spacing %0.3f cycles a word (%0d postings in %0d cycles)",
+               lane, half, words, real'(span) / postings, postings, span);
+
+      // 1.25 cycles a word, and one cycle for rounding
+      if (4 * span > 5 * postings + 4)
+        fail($sformatf("lane %0d half %0d: %0d postings took %0d cycles in the steady part, above 1.25 cycles a word",
+                       lane, half, postings, span));
+    endtask
+
+    task run_stream_window();
+      int lane;
+      int half;
+      start_engine();
+      stream_window(0, 0, WINDOW_WORDS);
+      stream_window(5, 1, WINDOW_WORDS);
+
+      // a third lane and half from the seed
+      lane = rng_below(8);
+      half = rng_below(2);
+      stream_window(lane, half, WINDOW_WORDS);
+    endtask
+
     // RUN: RANDOM
 
     int unsigned lane_tags[8][$];
@@ -3644,6 +3731,7 @@ package pld_tb_pkg;
       case (test_name)
         "workload": run_workload();
         "skip_latency": run_skip_latency();
+        "stream_window": run_stream_window();
         "random": run_random();
         "limits": run_limits();
         "gaps": run_gaps();
