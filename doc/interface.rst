@@ -171,7 +171,8 @@ Flow control of the fill stream
    A configuration header with payload accepted at edge h starts a wait in
    cycle h if an update is pending in cycle h, and the wait holds while it is
    pending. The update of a configuration packet whose last payload beat is
-   accepted at edge c is pending in cycles c + 1 to c + 15.
+   accepted at edge c is pending in cycles c + 1 to c + 15, also when a data
+   header has cancelled it.
 
    The source must wait while ``fill_tready`` is 0. A core reset acts as
    given in Resets.
@@ -267,7 +268,8 @@ t - 1. So ``qry_ready`` is 0 from the third ``clk`` edge after the
 ``pm_clk`` edge that samples a power-down request. A query accepted at edge
 t is open from cycle t through the cycle in which its end beat is on the
 slot, whether or not it is assigned to a half, and a lane never has more
-than 14 open queries.
+than 14 open queries. The host may withdraw or change a query that has not
+been accepted.
 
 Result slots
 ------------
@@ -327,12 +329,17 @@ Forward skip latency
    With no other traffic, a SKIP accepted at edge t whose first result is the
    first posting at or after the target's bucket, in the high word that its
    sampled pointer names, gives its first posting on the slot in the cycle
-   after edge t + 18 at the latest. Other skips walk word by word and take
-   longer.
+   after edge t + 18 at the latest. Other skips walk word by word, four
+   cycles a word, and a SKIP drops the postings below its target at the
+   sustained rate.
 
 Sustained rate
-   A lane streams D postings a cycle, across word edges, except while a
-   SKIP drops postings below the target in its first bucket.
+   A lane streams D postings a cycle, across word edges, where every high
+   word of the stream holds at least 2D postings, except while a SKIP drops
+   postings below the target in its first bucket. The first posting may come
+   alone, and on such words the second comes within 9 cycles of it and the
+   rate holds from there. Sparser words pass at the rate of the stream
+   window.
 
 Order of events that meet
 -------------------------
@@ -397,7 +404,9 @@ Engine states
      parked and which is at least the seventh ``clk`` edge after ``rst_n``
      rises, at least the seventh after the ``pm_clk`` edge that samples
      ``pm_req`` = 0 (with the request low since), and at least the third
-     after the third ``pm_clk`` edge after ``pm_rst_n`` rises.
+     after the third ``pm_clk`` edge after ``pm_rst_n`` rises. A
+     ``pm_clk`` reset holds off a power-up from the third ``clk`` edge after
+     the third ``pm_clk`` edge after ``pm_rst_n`` falls.
    * The lanes are held in reset for 20 cycles, released for 2 and
      unclamped for 2 more. The engine runs from cycle S + 24, so both ready
      outputs can rise in cycle S + 25.
@@ -441,7 +450,8 @@ Resets
        rise in the cycle that begins at the 32nd. With ``pm_req`` = 1 the
        parked flag stays set through the reset, or is set after it, so
        ``pm_ack`` stays or becomes 1. With ``pm_req`` = 0 it is 0 after the
-       reset.
+       reset. After it, as after a power-down, a list must be sent again,
+       and words that its packets do not reach are undefined.
    * - ``pm_rst_n``
      - 4 cycles of ``pm_clk``
      - ``pm_ack`` is 0 from the third ``pm_clk`` edge after ``pm_rst_n``
@@ -714,9 +724,13 @@ Stream window
    decode stages behind the cursor. While postings are left, every cycle has
    a posting taken, a posting in those stages or a read in flight. A cycle
    without a posting drops a word that holds none of the remaining postings,
-   and the place it frees issues a read in the next cycle. After the read of
-   word 255, at most four words are left, one of them with the next posting,
-   so fewer than five cycles without a posting can pass before it is taken.
+   and the place it frees issues a read in the next cycle. A word also
+   leaves the window at the end of the cycle in which its last remaining
+   posting is taken, so a place turns over in five cycles, and over words of
+   one posting each a stream passes four words in five cycles. After the
+   read of word 255, at most four words are left, one of them with the next
+   posting, so fewer than five cycles without a posting can pass before it
+   is taken.
    With a descriptor whose n is larger than the number of postings in its
    high region, the stream ends at the last of them (see Query port).
 

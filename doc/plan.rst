@@ -227,12 +227,15 @@ crosses about half of the 840 µm spine.
 Streaming rate
 --------------
 
-A lane streams D postings a cycle across word edges. It keeps a two-word
-window on the high bits and a 256-bit window on the low bits, and selects
-the next D set bits by index from word ranks kept as each word arrives, so
-its only loop is one compare and shift a cycle. The engine peaks at 8D
-postings a cycle, which at about 8 bits a posting and D = 4 matches the fill
-rate of 256 bits a cycle. The fill stream carries no pointers.
+A lane streams D postings a cycle across word edges while every high word
+holds at least 2D postings. Sparser words pass at the rate of its four-word
+read-ahead, as "Anthracite-PLD interface" gives in its sections "Sustained
+rate" and "Stream window". It decodes from a two-word window on the high
+bits and a 256-bit window on the low bits, and selects the next D set bits
+by index from word ranks kept as each word arrives, so its only loop is one
+compare and shift a cycle. The engine peaks at 8D postings a cycle, which
+at about 8 bits a posting and D = 4 matches the fill rate of 256 bits a
+cycle. The fill stream carries no pointers.
 
 D is ``DECODE_WIDTH`` in ``pld_pkg``. We planned 4 and accept 2 to 4 after
 the first synthesis, and set it to 2, the width whose lane comes nearest the
