@@ -13,10 +13,12 @@ set_global_routing_layer_adjustment M5 0.10
 
 # GLOBAL ROUTE
 # The route is taken even with overflow, so that its congestion can be read.
-# A few tracks stay over the cut capacity at the macro corners of the channel
+# Some tracks stay over the cut capacity at the macro corners of the channel
 # mouths, with free tracks on every such edge, and detailed routing takes
-# them (run record "Lane route 3"). The stage stops on more than that.
-set overflow_limit 30
+# them. Between netlists their count moves from about 10 to 54 with the same
+# edges over (run records "Lane route 3" and "Lane stream window"). The
+# stage stops on more than that.
+set overflow_limit 60
 # The router writes its congestion report only where something overflows,
 # so an empty one stands for none.
 file delete -force $stage_dir/congestion.rpt
