@@ -120,11 +120,15 @@ proc eco_reconnect {name pin candidates} {
   lappend touched $net
 }
 
-# A new register takes its clock once it is placed.
+# A new register takes its clock once it is placed, from a leaf of the tree
+# that its clock source in the patched netlist drives.
 set clocked {}
-proc eco_clock {name} {
-  global clocked
-  lappend clocked [find_inst $name]
+set clock_sources [dict create]
+proc eco_clock {name source} {
+  global clocked clock_sources
+  set inst [find_inst $name]
+  lappend clocked $inst
+  dict set clock_sources $inst $source
 }
 
 set removed 0
@@ -252,32 +256,65 @@ foreach choice $choices {
 puts "eco: [llength $choices] pins joined to the nearest of their candidate nets"
 
 # CLOCKS OF THE NEW REGISTERS
-# Each new register joins the clock net of the nearest register of the start,
-# so that it sits on the same leaf of the tree with the same insertion delay.
+# Each new register joins the clock net of the nearest register of the start
+# on the same clock, so that it sits on the same leaf of the tree with the
+# same insertion delay. The nearest register of any clock can be a pm_clk one.
+proc tree_source {net} {
+  while {1} {
+    if {[llength [$net getBTerms]] > 0} {
+      return "port:[[lindex [$net getBTerms] 0] getName]"
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return none
+    }
+    set inst [$driver getInst]
+    if {![string match "BUF*" [[$inst getMaster] getName]]} {
+      return "inst:[string map {\\ {}} [$inst getName]]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
 set leaves {}
+set leaf_sources [dict create]
 foreach inst [$block getInsts] {
   if {[dict exists $new_names [$inst getName]]} continue
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
   if {![string match "DFF*" [[$inst getMaster] getName]] && ![string match "SDF*" [[$inst getMaster] getName]]} continue
+  set net [$clock_pin getNet]
+  if {![dict exists $leaf_sources [$net getName]]} {
+    dict set leaf_sources [$net getName] [tree_source $net]
+  }
   set box [$inst getBBox]
-  lappend leaves [list [$box xMin] [$box yMin] [$clock_pin getNet]]
+  lappend leaves [list [$box xMin] [$box yMin] $net [dict get $leaf_sources [$net getName]]]
 }
 foreach inst $clocked {
   set box [$inst getBBox]
+  set source [dict get $clock_sources $inst]
   set best {}
   set best_distance {}
   foreach leaf $leaves {
-    lassign $leaf x y net
+    lassign $leaf x y net leaf_source
+    if {$leaf_source ne $source} continue
     set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
     if {$best_distance eq "" || $distance < $best_distance} {
       set best_distance $distance
       set best $net
     }
   }
+  if {$best eq ""} {
+    error "eco: no register of the start is clocked from $source for [$inst getName]"
+  }
   [$inst findITerm CLK] connect $best
   lappend touched_names [$best getName]
-  puts "eco: [$inst getName] clocked from [$best getName], [expr {$best_distance / 1000.0}] um away"
+  puts "eco: [$inst getName] clocked from [$best getName] ($source), [expr {$best_distance / 1000.0}] um away"
 }
 
 proc legalize_new {new_cells} {
