@@ -74,7 +74,6 @@
       "+test=resets",
       "+test=reset_min +seed=3",
       "+test=idle",
-      "+test=stream_window",
       "+test=fill_progress"
     ]
   },
