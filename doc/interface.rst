@@ -337,9 +337,10 @@ Sustained rate
    A lane streams D postings a cycle, across word edges, where every high
    word of the stream holds at least 2D postings, except while a SKIP drops
    postings below the target in its first bucket. The first posting may come
-   alone, and on such words the second comes within 9 cycles of it and the
-   rate holds from there. Sparser words pass at the rate of the stream
-   window.
+   alone, and on such words the second comes within 9 cycles of it. From
+   there every beat but the last carries D postings, except that the beat
+   of the second posting or the one after it may carry fewer. Sparser words
+   pass at the rate of the stream window.
 
 Order of events that meet
 -------------------------
