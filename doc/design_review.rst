@@ -14,7 +14,8 @@ constraints and flow, and the same check of the changes that followed,
 among them the clock's entry on the north edge. J1 to J4 come from reading
 release 1.0's documents, run records and interface, and the same check of
 the lane change that J2 called for and of the top's functional ECO that J4
-called for (release 1.2).
+called for (release 1.2). J5 is a fault of the stream window found by a
+bench measurement, fixed in release 1.3.
 
 Bench runs are named by the plusargs of the top-level testbench. A cell
 marked planned names a run or script that does not exist yet, or a check
@@ -484,3 +485,17 @@ that runs only once the layout is routed.
      - bench ``test=fill_progress`` (patch in ``eco/``), the bound checked
        on every data payload of every run, model tests, ECO equivalence
        proof, run record "Functional ECO of the payload wait"
+   * - J5
+     - A used-up high word left the stream window's slot 0 only once the
+       next word was in slot 1, and the fetch-ahead counts every slot. On
+       sparse words one of the four places held a word with no postings
+       left, so a stream of one posting a word passed three words in five
+       cycles, 1.667 cycles a word against the 1.25 of "Stream window".
+     - minor
+     - A used-up word leaves slot 0 at once, and an empty slot 0 takes the
+       next word as it arrives. This is an RTL change after freeze, made by
+       a new run of the lane and a new build of the top from its views,
+       with the top's functional ECO on it as before.
+     - bench ``test=stream_window`` (three lanes and halves, steady
+       spacing held to 1.25 cycles a word; 1.254 after the change, 1.667
+       before), run record "Lane stream window"
