@@ -326,3 +326,12 @@ typical view only, so every slack that crosses a macro is an estimate.
      - not run (layouts of the release 1.2 run, byte for byte)
      - 0 router, deck passes; ``--seed 2`` passes
      - 8,342 um2 of cells, 694.2 mW at peak
+   * - Lane stream window
+     - 5b5d7cb
+     - lane routed from its changed RTL, top built again from its views, functional ECO; bench ``test=stream_window`` 1.254 cycles a word (1.667 before)
+     - lane +10.0, ECO'd top +30.2
+     - 0
+     - lane +9.6 at FF, ECO'd top +6.3 at FF
+     - lane 54 tracks at global route (gate 60), top 0
+     - 0 router
+     - lane 6,702.6 um2 of cells; ECO'd top 8,617.5 um2, 337 cells added, 47 removed
