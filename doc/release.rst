@@ -1,6 +1,111 @@
 Anthracite-PLD release notes
 ============================
 
+Release 1.3
+-----------
+
+Release 1.3 is the engine at commit 415b63c. It mends the lane's stream
+window: a used-up high word now leaves its place at once, so a stream of
+one posting a word passes four words in five cycles instead of three
+(design review J5, run record "Lane stream window"). This is an RTL change
+to the lane after the freeze, made by a new run of the lane. The top's own
+stages, unchanged, build the top again from the lane's new views, and
+release 1.2's functional ECO runs on that top as before, from the same
+patches in ``eco/``. Its sign-off comes from ``make signoff`` in a clean
+checkout, with the top's sign-off run again alone after it was killed
+(run record "Release 1.3 sign-off run"). The lane is signed off. The ECO'd
+top is not: when this commit was made, its sign-off had passed 26 checks,
+its mutant check was open on the ``tool:`` row of release 1.2 with the same
+draw and survivors, and its routing check was still running on two strips
+in which it had found markers, so its verdict is not in these notes.
+
+Changes since 1.2
+~~~~~~~~~~~~~~~~~
+
+- Lane: a used-up word leaves slot 0 of the stream window even while slot 1
+  is empty, and an empty slot 0 takes the next word as it arrives. On one
+  posting a high word the steady spacing goes from 1.667 to 1.254 cycles a
+  word at D = 2 and D = 4. Words of 2D postings or more stream as before.
+  The lane gains about 300 cells in synthesis.
+- Testbench: the run ``test=stream_window`` decodes lists of 220 words of
+  one posting each on three lanes and halves and holds the steady spacing
+  to 1.25 cycles a word. It fails at 1.667 on release 1.2. It is in the
+  benches of the lane and of the top that the ECO starts from. The ECO'd
+  top's bench keeps its twelve runs, the most that the sign-off command
+  takes.
+- Interface: "Sustained rate" holds D postings a cycle only where every
+  high word holds at least 2D postings, and gives the start of a stream;
+  "Stream window" gives the turnover of a place; and six other statements
+  are closed (the walk's rate, pending configuration updates, list memories
+  after a core reset, the ``pm_clk`` reset's hold-off of a power-up, and
+  withdrawn queries).
+- Lane flow: the global-route stage stops on more than 60 tracks of
+  overflow, up from 30. The new netlist leaves 54 at the channel mouths,
+  which the detailed router clears.
+- Functional ECO: a new register joins the nearest leaf of its own clock's
+  tree. On the new start the nearest register to one new register was a
+  ``pm_clk`` one, and the ECO missed setup by 949 ps before this.
+- The ECO's frozen table is generated again from the new start (144 cells).
+
+Sign-off verdicts
+~~~~~~~~~~~~~~~~~
+
+- ``pld_lane``: SIGNOFF PASS, 28 passed, 6 not applicable (frozen,
+  antenna, rebuilt, levels, faults, record), with ``--record``; lane
+  mutants 27 of 30 and 18 of 20, with the survivors of release 1.2.
+- ``pld_top_eco``: no verdict yet. Passed: lock, size, structure, design,
+  equiv, bench, coverage, rtl, gatesim, crossings, frozen, grid, LVS,
+  macros, parasitics, electrical, slack, corners, DRC, power, placement,
+  IR, constrained, clocks, exceptions and sdc. Open: mutants, 25 of 30
+  against 26. Running: routing.
+- Own checks: every one passed but the drop per rail, which had no top
+  report to read when it ran. Flat timing +10.0 ps setup and +6.2 ps hold,
+  port registers within 13.6 ps of their mean at SS, SLVT 21.8% and 17.1%,
+  idle power 13.3% of peak.
+
+Open, waived and unchecked items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Open, on the pending list:
+
+- ``pld_top_eco:mutants`` (``tool:``), beside ``pld_top:mutants`` for the
+  top that the ECO starts from. With the lane of release 1.3 the command
+  draws the same mutants and leaves the same five survivors (10, 12, 21, 23
+  and 27), 25 of 30 against 26, 18 of 20 in control logic. The causes, the
+  stand-ins and the three missed attempts are those of release 1.2 below.
+
+Not checked, or checked in part:
+
+- DRC: the signing draw ran on 66 of the lane's 330 windows and on 696 of
+  the top's 3,480, with 22,890 and 736,772 markers in stock rules not
+  judged, 40 of them V1.S.4 at the top (32 among the ECO's cells west of
+  the spine). No other seed has run on the layouts of release 1.3.
+- The bench run ``test=stream_window`` is not in the ECO'd top's bench,
+  which has the command's most of twelve runs. It runs in the benches of
+  the lane and of the top that the ECO starts from.
+- The interface's figures for streams over words of 2D postings or more
+  rest on 72 sampled streams at D = 2 (run record "Lane stream window").
+- LVS, pattern generation, current density, the top's power with the lanes
+  off and the extraction corners, as in 1.1.
+- Scan does not reach the ECO's 49 new registers.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The lane's global route leaves 54 tracks of overflow at the mouths of
+  the low-bit channels, which the detailed router clears.
+- The lane's LEF closes M6 over the lane apart from its edges.
+- The clock's pin is on the north edge, in the channel between lanes 1 and
+  2 (integration notes, "Clocks").
+- The engine has more placed cells than the specification's "about
+  300,000" (plan, "Size").
+- The ECO's 49 new registers are on no scan chain.
+- Hold repair at global route can put more buffers on a path than its hold
+  check needs.
+
+The weakness of release 1.2 in which sparse streams passed three words in
+five cycles is fixed by this release.
+
 Release 1.2
 -----------
 

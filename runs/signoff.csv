@@ -7,18 +7,18 @@ pld_lane,bench_idle_to_ns,2748.61
 pld_lane,bench_skip_cycles,17
 pld_lane,bench_workload_from_ns,1158.54
 pld_lane,bench_workload_to_ns,4014.54
-pld_lane,cell_area_um2,6520.22
+pld_lane,cell_area_um2,6572.46
 pld_lane,core_area_um2,30357.7
 pld_lane,die_area_um2,31218.5
 pld_lane,excepted_endpoints,0
 pld_lane,exceptions,2
-pld_lane,hold_slack_ns,0.009324
+pld_lane,hold_slack_ns,0.009805
 pld_lane,period_ns,0.714
-pld_lane,power_mw,81.4816
-pld_lane,setup_slack_ns,0.019182
-pld_lane,synth_cells,40126
+pld_lane,power_mw,81.5987
+pld_lane,setup_slack_ns,0.016652
+pld_lane,synth_cells,40428
 pld_lane,timed_endpoints,32300
-pld_lane,wire_length_um,398954
+pld_lane,wire_length_um,405792
 pld_top,bench_decode_width,2
 pld_top,bench_engine_postings_per_kcycle,15844
 pld_top,bench_idle_cycles,2400

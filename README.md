@@ -11,76 +11,83 @@ switched rail VDD_DEC and enter the top through AND clamps.
 
 ![Routed top: eight lanes around the spine](doc/pld_top_routed.png)
 
-The picture is the final top of release 1.2, after its functional ECO
+The picture is the final top of release 1.3, after its functional ECO
 (lanes as hardened blocks, the spine's signal wires on M2 to M7), drawn by
 `make doc-pictures`.
 
-Release 1.2 is commit b9f359b. It changes the top's logic by a functional
-ECO on the routed top of release 1.1, so that a data payload no longer
-waits for STOP and NOT_RESIDENT queries (design review J4, run record
-"Functional ECO of the payload wait"). The lanes do not change. The RTL and
-testbench changes are patches in `eco/` that make applies to copies, so
-make still builds release 1.1's top from the frozen RTL and flow, byte for
-byte, and the ECO then runs on its routed database. The lane is **signed
-off**: SIGNOFF PASS, 28 checks, in one run of `make signoff` in a clean
-checkout (run record "Release 1.2 sign-off run"). The ECO'd top is **not
-signed off**: in the same run it ends SIGNOFF OPEN with 29 checks passed
-and its mutant check open on a `tool:` row of `signoff/pending` (see Open
-items). Every own check of `make signoff` passed on the lane and the ECO'd
-top. A later run with the release bars, `make signoff RELEASE=1` in a clean
-checkout of commit e1b442a, built the same layouts byte for byte and gave
-the lane SIGNOFF PASS (29 checks) and the ECO'd top SIGNOFF FAIL on the
-same mutant check alone, with 30 checks passed and every own check passing
-(run record "Release 1.2 with the release bars"). Both levels are routed to GDS at full size at 714 ps with no router
-violation. The release notes ("Anthracite-PLD release notes" in doc/) give
-what changed and every open, waived or unchecked item of each release.
+Release 1.3 is commit 415b63c. It mends the lane's stream window, so that a
+used-up high word frees its place at once and a stream of one posting a
+word passes four words in five cycles, not three (design review J5, run
+record "Lane stream window"). The lane is a new run from its changed RTL.
+The top's own stages, unchanged, build the top again from the lane's new
+views, and release 1.2's functional ECO runs on that top as before, so that
+a data payload does not wait for STOP and NOT_RESIDENT queries (design
+review J4, run record "Functional ECO of the payload wait"). The ECO's RTL
+and testbench changes are patches in `eco/` that make applies to copies,
+and the top's `rtl/` files stay as frozen. The lane is **signed off**:
+SIGNOFF PASS, 28 checks, in `make signoff` in a clean checkout (run record
+"Release 1.3 sign-off run"). The ECO'd top is **not signed off**:
+its sign-off ran again alone after the
+first attempt was stopped by the out-of-memory killer, and when this
+commit was made 26 of its checks had passed, its mutant check was open on
+a `tool:` row of `signoff/pending` (see Open items), and its routing check
+was still running, re-checking two strips of the die in which it had found
+markers. Its verdict, and the own check of drop per rail that reads its
+report, are not in this commit (run record "Release 1.3 sign-off run").
+Every other own check of `make signoff` passed on the lane and the ECO'd
+top. Both levels are routed to GDS at full size at 714 ps with no
+router violation. The release notes ("Anthracite-PLD release notes" in
+doc/) give what changed and every open, waived or unchecked item of each
+release.
 
 ## Targets
 
 Figures at the slow corner (SS) with 5% OCV and the specification's
 uncertainty, on extracted parasitics of the final layouts, from the run of
-`make signoff` at commit b9f359b (run record "Release 1.2 sign-off run")
-unless the row says otherwise. The top is the ECO'd top of release 1.2.
+`make signoff` at commit 415b63c (run record "Release 1.3 sign-off run")
+unless the row says otherwise. The top is the ECO'd top of release 1.3.
 Every figure that crosses an SRAM rests on its typical-only view and is an
 estimate.
 
 | target | specification | measured |
 |---|---|---|
-| core clock, lane | 714 ps | sign-off slack +19.2 ps setup, +9.3 ps hold over every mode and corner |
-| core clock, top | 714 ps | sign-off slack +21.6 ps setup, +8.1 ps hold over every mode and corner |
-| flat timing, both levels | no negative slack | setup +16.0 ps, hold +8.4 ps over every mode and corner (`make flat-timing`) |
-| port registers | within 30 ps of their mean arrival | within 8.0 ps at SS, 6.8 ps at TT and 6.0 ps at FF, with insertion 639, 466 and 369 ps (`make check-clocks`) |
-| partition utilization | 63% | 63.1% of the core in sign-off (cells 6,520 um2, macros 12,640 um2), 61.0% at placement (`make check-floorplan`) |
+| core clock, lane | 714 ps | sign-off slack +16.7 ps setup, +9.8 ps hold over every mode and corner |
+| core clock, top | 714 ps | +24.6 ps setup, +8.5 ps hold over every mode and corner, read from the sign-off command's timing reports (its slack check passed, the run's verdict is not in) |
+| flat timing, both levels | no negative slack | setup +10.0 ps, hold +6.2 ps over every mode and corner (`make flat-timing`) |
+| port registers | within 30 ps of their mean arrival | within 13.6 ps at SS, 8.1 ps at TT and 5.2 ps at FF, with insertion 593, 440 and 354 ps (`make check-clocks`) |
+| partition utilization | 63% | 63.3% of the core in sign-off (cells 6,573 um2, macros 12,640 um2), 61.1% at placement (`make check-floorplan`) |
 | channels between partitions | at most 12 um | 5.76 um |
-| SLVT share | at most 28% of cells | lane 20.6%, top 19.6% (fill and taps left out, `make check-vt`) |
-| static IR drop | 3% a rail at 1.25 times peak (top 2.0%, lane 0.4% at peak) | at 1.25 times peak, VDD 1.149%, VDD_DEC 2.158%, VSS 2.460% over both levels (`make check-ir`). Sign-off: top VDD 0.919%, VDD_DEC 1.462%, VSS 1.703%, lane 0.264% and 0.265% at peak |
-| idle standard-cell power | at most 15% of peak | 13.1% (idle 29.2 mW, peak 223.3 mW, both levels, `make check-idle-power`) |
+| SLVT share | at most 28% of cells | lane 21.8%, top 17.1% (fill and taps left out, `make check-vt`) |
+| static IR drop | 3% a rail at 1.25 times peak (top 2.0%, lane 0.4% at peak) | sign-off at peak: top VDD 0.94%, VDD_DEC 1.46%, VSS 1.71% (its ir check passed), lane 0.353% and 0.256%. The drop per rail over both levels at 1.25 times peak (`make check-ir`) has not run on these layouts; release 1.2 gave VDD 1.149%, VDD_DEC 2.158%, VSS 2.460% |
+| idle standard-cell power | at most 15% of peak | 13.3% (idle 30.0 mW, peak 225.7 mW, both levels, `make check-idle-power`) |
 | forward skip | at most 18 cycles | 17 cycles (bench `test=skip_latency`) |
 | engine rate | at least 7,200 postings per kcycle and unit of D | 7,922 (15,844 per kcycle at D = 2, bench `test=workload`) |
-| fill progress (release 1.2 ECO) | a payload waits only for the queries that read its half, `fill_tready` 1 by cycle max(h, e) + 2 | longest wait past max(h, e) 2 cycles (bench `test=fill_progress`, goal at most 2); 256 cycles on release 1.1 |
+| fill progress (release 1.2 ECO) | a payload waits only for the queries that read its half, `fill_tready` 1 by cycle max(h, e) + 2 | longest wait past max(h, e) 2 cycles (bench `test=fill_progress` in the ECO'd top's sign-off, goal at most 2); 256 cycles on release 1.1 |
+| stream window (release 1.3) | one posting a high word streams four words in five cycles (interface, "Stream window") | 1.254 cycles a word in the steady part at D = 2 (bench `test=stream_window`, at most 1.25 with one cycle for rounding); 1.667 on release 1.2 |
 | isolation | no unknown in the top with every lane output unknown, correct decode after power-up | no unknown in the top's 11,220 registers or outputs, decode correct on every lane after power returns, on the final netlists (`make xsim-isolation`) |
-| cells | about 300,000 placed cells, with estimates of 34,000 a lane, 25,000 in the top | 45,606 a lane and 59,515 in the top after routing, 424,363 in all (plan, "Size") |
+| cells | about 300,000 placed cells, with estimates of 34,000 a lane, 25,000 in the top | 46,569 a lane and 59,924 in the top after routing, 432,476 in all (plan, "Size") |
 | outline | frozen at RTL freeze | lane 212.544 x 146.880 um (31,218 um2), die 867.456 x 394.560 um (342,263 um2) |
 
 The decode width is 2, the width whose lane comes nearest the cell estimate
 (run record "Lane synthesis and the decode width"). About 7,300 flops of
 the sampler, word ranks and word window stay at every width, so D = 2 is
 only 7 to 9% smaller than D = 4. With the clock tree, scan and repair, the
-engine holds 41% more placed cells than the specification's figure, and
+engine holds 44% more placed cells than the specification's figure, and
 nothing was cut or padded to move it.
 
 ## Open items
 
-This is listed in `signoff/pending`, under `pld_top` for release 1.1's top,
-which make still builds as the ECO's start, and under `pld_top_eco` for the
-ECO'd top of release 1.2, which draws the same mutants outside the patched
-logic and leaves the same survivors:
+This is listed in `signoff/pending`, under `pld_top` for the top that the
+top's own stages build as the ECO's start, and under `pld_top_eco` for the
+ECO'd top, which draws the same mutants outside the patched logic and
+leaves the same survivors:
 
 - The mutation check catches 25 of 30 mutants at the top, against 26, with
   the main testbench, and 18 of 20 in control logic. The row is a `tool:`
-  row, and the release 1.2 runs tried it again with the command as installed
-  (1.6d), with and without the release bars, with the same result. The one mutant drawn in the ECO's logic is
-  caught by `test=fill_progress`. Two survivors hold an SRAM enable on, so
+  row, and the release 1.2 and 1.3 runs tried it again with the command as
+  installed (1.6d), with and without the release bars, with the same draw
+  and survivors. The one mutant drawn in the ECO's logic is caught by
+  `test=fill_progress`. Two survivors hold an SRAM enable on, so
   all they change is a macro's pins in cycles whose reads no output uses.
   The command sets such survivors aside by its own rule, but it does not try
   at this design's size. Our own check stands in: the four-state testbench
@@ -102,28 +109,21 @@ logic and leaves the same survivors:
 
 The sign-off command's DRC runs its deck on a sample of each level's 10 um
 windows, a fifth of them, and does not judge the markers that lie in rules
-that stock blocks also break. In the release 1.2 run it ran on 66 of the
-lane's 330 windows and on 696 of the top's 3,480, with 22,888 markers in
-10 such rules at the lane and 740,418 in 16 at the top not judged, and
-passed at both levels. One of the top's rules is new since release 1.1: 48
-V1.S.4 markers around cells that the ECO resized and shifted, which the
-router did not flag (run record "Release 1.2 sign-off run"). On the layouts
-of release 1.1, which the ECO keeps outside its change, `--seed 2` and
-`--seed 3` passed at both levels, and with the signing draw they checked
-124 of the lane's 330 windows (37.6%) and 1,372 of the top's 3,480 (39.4%)
-(`scripts/drc_windows.py`, run record "Release 1.1 sign-off run"). On the
-ECO's layout `--seed 2` passed too, with 741,859 markers in the same 16
-rules (47 of them V1.S.4, in the same places), and with the signing draw it
-checked 1,077 of the top's 3,480 windows (30.9%) (run record "Release 1.2
-with the release bars"). Each of the five draws at the top, three on the
-layout of release 1.1 and two on the ECO's, checked windows in the west
-of the spine where the V1.S.4 markers lie, and none of the three found a
-V1.S.4 marker there.
+that stock blocks also break. In the release 1.3 run it ran on 66 of the
+lane's 330 windows and on 696 of the top's 3,480, with 22,890 markers in
+10 such rules at the lane and 736,772 in 16 at the top not judged, and
+passed at both levels (run record "Release 1.3 sign-off run"). Among the
+top's are 40 V1.S.4 markers, 32 of them west of the spine among the cells
+that the ECO added and resized, where release 1.2's layout had them too,
+and the router flagged none. Only the signing draw has run on the layouts
+of release 1.3. The draws with other seeds on earlier layouts (release 1.1
+and 1.2, run records "Release 1.1 sign-off run" and "Release 1.2 with the
+release bars") passed, but they do not cover these layouts.
 
 There is no LVS deck for ASAP7 here. The command's LVS traces the GDS's
 metal and vias to the cells' pins and extracts no device, and checks wells,
 device layers, port labels, shorts and opens. At the top it takes the lanes
-as traced to their pins and does not look inside them. In the release 1.2
+as traced to their pins and does not look inside them. In the release 1.3
 run it found no short and no open at either level, and every port's label
 on its pin.
 
@@ -137,8 +137,9 @@ on its pin.
 - The clock's pin is on the north edge in the channel between lanes 1 and
   2, not with the west ports; the chip's clock must reach it there
   (integration notes, "Clocks").
-- The ECO's routing left 48 V1.S.4 markers, a rule that the sign-off
-  command does not judge, around cells that it resized and shifted.
+- The top's layout has 40 V1.S.4 markers in the signing draw, a rule that
+  the sign-off command does not judge, 32 of them among the cells that the
+  ECO added and resized.
 - Hold repair at global route can put more buffers on a path than its hold
   check needs. The top's ECO stage takes them off only on paths that need
   the setup (run record "Lane descriptor bound and the top's result port
@@ -146,13 +147,14 @@ on its pin.
 
 The design review ("Anthracite-PLD design review" in doc/) has a row for
 each fault found in the plan and the routed design, with its fix and the
-run that covers it. The RTL was frozen at commit e1c1979. Two changes came
-after the freeze: the fill and query port data registers lost their reset
-(design review row H2), and the lane's descriptor bound (row J2). Release
-1.2's change to the top, which ends a data payload's wait for STOP and
-NOT_RESIDENT queries (row J4), is a functional ECO: `rtl/` and `tb/` stay
-as frozen, and the change is a patch in `eco/` that make applies to
-copies.
+run that covers it. The RTL was frozen at commit e1c1979. Three changes
+came after the freeze: the fill and query port data registers lost their
+reset (design review row H2), the lane's descriptor bound (row J2), and
+release 1.3's stream window mend in the lane (row J5), each built by new
+runs. Release 1.2's change to the top, which ends a data payload's wait
+for STOP and NOT_RESIDENT queries (row J4), is a functional ECO: the top's
+RTL and `tb/` stay as they are for it, and the change is a patch in `eco/`
+that make applies to copies.
 
 ## Building and testing
 
