@@ -14,10 +14,9 @@ release 1.2's functional ECO runs on that top as before, from the same
 patches in ``eco/``. Its sign-off comes from ``make signoff`` in a clean
 checkout, with the top's sign-off run again alone after it was killed
 (run record "Release 1.3 sign-off run"). The lane is signed off. The ECO'd
-top is not: when this commit was made, its sign-off had passed 26 checks,
-its mutant check was open on the ``tool:`` row of release 1.2 with the same
-draw and survivors, and its routing check was still running on two strips
-in which it had found markers, so its verdict is not in these notes.
+top is not: it ends SIGNOFF OPEN with 29 checks passed and its mutant
+check open on the ``tool:`` row of release 1.2, with the same draw and
+survivors.
 
 Changes since 1.2
 ~~~~~~~~~~~~~~~~~
@@ -53,15 +52,14 @@ Sign-off verdicts
 - ``pld_lane``: SIGNOFF PASS, 28 passed, 6 not applicable (frozen,
   antenna, rebuilt, levels, faults, record), with ``--record``; lane
   mutants 27 of 30 and 18 of 20, with the survivors of release 1.2.
-- ``pld_top_eco``: no verdict yet. Passed: lock, size, structure, design,
-  equiv, bench, coverage, rtl, gatesim, crossings, frozen, grid, LVS,
-  macros, parasitics, electrical, slack, corners, DRC, power, placement,
-  IR, constrained, clocks, exceptions and sdc. Open: mutants, 25 of 30
-  against 26. Running: routing.
-- Own checks: every one passed but the drop per rail, which had no top
-  report to read when it ran. Flat timing +10.0 ps setup and +6.2 ps hold,
-  port registers within 13.6 ps of their mean at SS, SLVT 21.8% and 17.1%,
-  idle power 13.3% of peak.
+- ``pld_top_eco``: SIGNOFF OPEN, 29 passed, mutants open (25 of 30
+  against 26) on its ``tool:`` row, 4 not applicable (antenna, rebuilt,
+  faults, record), with ``--record``. Setup +24.6 ps, hold +5.7 ps, 695.9
+  mW at peak, payload wait 2 cycles.
+- Own checks: every one passed. Flat timing +10.0 ps setup and +6.2 ps
+  hold, port registers within 13.6 ps of their mean at SS, SLVT 21.8% and
+  17.1%, idle power 13.3% of peak, drop at 1.25 times peak VDD 1.171%,
+  VDD_DEC 2.272%, VSS 2.453%.
 
 Open, waived and unchecked items
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

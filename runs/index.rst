@@ -337,10 +337,10 @@ typical view only, so every slack that crosses a macro is an estimate.
      - lane 6,702.6 um2 of cells; ECO'd top 8,617.5 um2, 337 cells added, 47 removed
    * - Release 1.3 sign-off run
      - 5b5d7cb, 415b63c
-     - ``make signoff``: lane SIGNOFF PASS; ECO'd top's sign-off run again alone after an out-of-memory kill, no verdict at this commit (mutants open, routing check running); every other own check passes
-     - lane +16.7, ECO'd top +24.6 (timing reports), flat +10.0
+     - ``make signoff``: lane SIGNOFF PASS; ECO'd top SIGNOFF OPEN (mutants, a tool row), run again alone after an out-of-memory kill; every own check passes
+     - lane +16.7, ECO'd top +24.6, flat +10.0
      - 0
-     - lane +9.8, ECO'd top +8.5, flat +6.2
+     - lane +9.8, ECO'd top +5.7, flat +6.2
      - lane 54 tracks at global route, top 0
      - 0 router; deck passes at both levels
-     - lane 6,572.5 um2 of cells
+     - lane 6,572.5 um2, top 8,414.8 um2 of cells, 695.9 mW at peak

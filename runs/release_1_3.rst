@@ -27,7 +27,7 @@ build folder started empty.
      - 22 min
    * - sign-off command, ECO'd top, again, alone
      - 03:34
-     - still running at 06:43, in its routing check
+     - 3 h 27 min
 
 While the lane's sign-off ran, the checkout was moved forward to commit
 415b63c, whose only change is the ECO'd top's list of bench runs, so that
@@ -66,8 +66,7 @@ Verdicts
 The lane's mutant check caught 27 of 30 and 18 of 20 in control logic,
 with the survivors of release 1.2 (2, 18, 30, 100 and 102).
 
-The ECO'd top's second sign-off run had passed these checks at 06:43, and
-had no verdict yet::
+The ECO'd top's second sign-off run ended at 07:00::
 
    PASS  design       14 of 14 items passed
    PASS  bench        16 of 16 items passed
@@ -81,16 +80,18 @@ had no verdict yet::
            note: 736772 markers lie in 16 rules that stock blocks break too, and are not judged
    PASS  ir           3 of 3 items passed
    PASS  sdc          33 of 33 items passed
+   PASS  routing      6 of 6 items passed
+   SIGNOFF OPEN pld_top_eco (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, faults, record
 
 with lock, size, structure, equiv, coverage, rtl, gatesim, crossings, grid,
 macros, parasitics, electrical, corners, power, placement, constrained,
 clocks and exceptions passed too. The mutant check drew the mutants of
 release 1.2 and left the same survivors (10, 12, 21, 23, 27, and 103 and
-109 in control logic). Its routing check was then re-checking, in smaller
-pieces, two strips of the die (its tiles 17 and 21) in which it had found
-markers, among them M2 corner spacing at x 109 um, y 206 um, where the
-ECO's cells stand. Its timing reports give +24.6 ps setup at SS and +8.5
-ps hold at FF over every mode, and its IR reports 0.94% on VDD, 1.46% on
+109 in control logic). Its routing check re-checked, in smaller pieces,
+two strips of the die (its tiles 17 and 21) in which its first pass had
+found markers, among them M2 corner spacing at x 109 um, y 206 um, where
+the ECO's cells stand, and passed. Its figures: setup +24.6 ps, hold +5.7
+ps, 695.9 mW at peak, payload wait 2 cycles, and 0.94% on VDD, 1.46% on
 VDD_DEC and 1.71% on VSS at peak. The signing DRC draw found 40 V1.S.4
 markers, 32 of them at x 100 to 120 um, y 190 to 215 um, among the cells
 that the ECO added and resized, as in release 1.2.
@@ -98,14 +99,16 @@ that the ECO added and resized, as in release 1.2.
 Own checks
 ----------
 
-Every own check of ``make signoff`` but one passed: floorplan, slack of every
+Every own check of ``make signoff`` passed: floorplan, slack of every
 stage, SLVT (lane 21.8%, top 17.1%), the equivalence of both final
 netlists (the ECO's against the patched RTL), the four-state reset,
 isolation and testbench runs, the testbench on the ECO's netlist, the scan
 shift of all nine chains (longest 8,811), the clock check at SS, TT and FF,
 flat timing (+10.0 ps setup, +6.2 ps hold), idle power (13.3% of peak),
-the UPF check and the survivor proofs. The drop per rail failed, because
-the top's report did not exist when it ran, and it has not run again yet.
+the UPF check and the survivor proofs. The drop per rail failed at first,
+because the top's report did not exist when it ran, and passed when run
+again on that report: VDD 1.171%, VDD_DEC 2.272% and VSS 2.453% at 1.25
+times peak.
 
 .. list-table:: Main figures, release 1.2 against release 1.3
    :header-rows: 1
@@ -118,7 +121,7 @@ the top's report did not exist when it ran, and it has not run again yet.
      - +16.7 ps, +9.8 ps
    * - ECO'd top sign-off slack, setup and hold
      - +21.6 ps, +8.1 ps
-     - +24.6 ps, +8.5 ps (timing reports; no verdict yet)
+     - +24.6 ps, +5.7 ps
    * - flat timing, setup and hold
      - +16.0 ps, +8.4 ps
      - +10.0 ps, +6.2 ps
@@ -139,7 +142,7 @@ the top's report did not exist when it ran, and it has not run again yet.
      - 13.3% of peak
    * - drop at 1.25 times peak, VDD, VDD_DEC, VSS
      - 1.149%, 2.158%, 2.460%
-     - not run
+     - 1.171%, 2.272%, 2.453%
    * - lane mutants, all and control
      - 27 of 30, 18 of 20
      - 27 of 30, 18 of 20, the same survivors

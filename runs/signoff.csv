@@ -50,17 +50,17 @@ pld_top_eco,bench_payload_wait_cycles,2
 pld_top_eco,bench_skip_cycles,17
 pld_top_eco,bench_workload_from_ns,1158.54
 pld_top_eco,bench_workload_to_ns,4014.54
-pld_top_eco,cell_area_um2,8341.95
+pld_top_eco,cell_area_um2,8414.85
 pld_top_eco,core_area_um2,85041.3
 pld_top_eco,die_area_um2,342263
 pld_top_eco,engine_rate_per_width,7922
 pld_top_eco,excepted_endpoints,166
 pld_top_eco,exceptions,15
-pld_top_eco,hold_slack_ns,0.008126
+pld_top_eco,hold_slack_ns,0.005717
 pld_top_eco,max_delays_ns,0.714
 pld_top_eco,period_ns,0.714
-pld_top_eco,power_mw,694.197
-pld_top_eco,setup_slack_ns,0.021565
+pld_top_eco,power_mw,695.858
+pld_top_eco,setup_slack_ns,0.024604
 pld_top_eco,synth_cells,35700
 pld_top_eco,timed_endpoints,77992
-pld_top_eco,wire_length_um,1.34894e+06
+pld_top_eco,wire_length_um,1.34712e+06

@@ -27,15 +27,12 @@ and testbench changes are patches in `eco/` that make applies to copies,
 and the top's `rtl/` files stay as frozen. The lane is **signed off**:
 SIGNOFF PASS, 28 checks, in `make signoff` in a clean checkout (run record
 "Release 1.3 sign-off run"). The ECO'd top is **not signed off**:
-its sign-off ran again alone after the
-first attempt was stopped by the out-of-memory killer, and when this
-commit was made 26 of its checks had passed, its mutant check was open on
-a `tool:` row of `signoff/pending` (see Open items), and its routing check
-was still running, re-checking two strips of the die in which it had found
-markers. Its verdict, and the own check of drop per rail that reads its
-report, are not in this commit (run record "Release 1.3 sign-off run").
-Every other own check of `make signoff` passed on the lane and the ECO'd
-top. Both levels are routed to GDS at full size at 714 ps with no
+its sign-off, run again alone on the same build after the
+first attempt was stopped by the out-of-memory killer, ends SIGNOFF OPEN
+with 29 checks passed and its mutant check open on a `tool:` row of
+`signoff/pending` (see Open items). Every own check of `make signoff`
+passed on the lane and the ECO'd top, the drop per rail after the top's
+report was there (run record "Release 1.3 sign-off run"). Both levels are routed to GDS at full size at 714 ps with no
 router violation. The release notes ("Anthracite-PLD release notes" in
 doc/) give what changed and every open, waived or unchecked item of each
 release.
@@ -52,13 +49,13 @@ estimate.
 | target | specification | measured |
 |---|---|---|
 | core clock, lane | 714 ps | sign-off slack +16.7 ps setup, +9.8 ps hold over every mode and corner |
-| core clock, top | 714 ps | +24.6 ps setup, +8.5 ps hold over every mode and corner, read from the sign-off command's timing reports (its slack check passed, the run's verdict is not in) |
+| core clock, top | 714 ps | sign-off slack +24.6 ps setup, +5.7 ps hold over every mode and corner |
 | flat timing, both levels | no negative slack | setup +10.0 ps, hold +6.2 ps over every mode and corner (`make flat-timing`) |
 | port registers | within 30 ps of their mean arrival | within 13.6 ps at SS, 8.1 ps at TT and 5.2 ps at FF, with insertion 593, 440 and 354 ps (`make check-clocks`) |
 | partition utilization | 63% | 63.3% of the core in sign-off (cells 6,573 um2, macros 12,640 um2), 61.1% at placement (`make check-floorplan`) |
 | channels between partitions | at most 12 um | 5.76 um |
 | SLVT share | at most 28% of cells | lane 21.8%, top 17.1% (fill and taps left out, `make check-vt`) |
-| static IR drop | 3% a rail at 1.25 times peak (top 2.0%, lane 0.4% at peak) | sign-off at peak: top VDD 0.94%, VDD_DEC 1.46%, VSS 1.71% (its ir check passed), lane 0.353% and 0.256%. The drop per rail over both levels at 1.25 times peak (`make check-ir`) has not run on these layouts; release 1.2 gave VDD 1.149%, VDD_DEC 2.158%, VSS 2.460% |
+| static IR drop | 3% a rail at 1.25 times peak (top 2.0%, lane 0.4% at peak) | at 1.25 times peak, VDD 1.171%, VDD_DEC 2.272%, VSS 2.453% over both levels (`make check-ir`). Sign-off: top VDD 0.94%, VDD_DEC 1.46%, VSS 1.71%, lane 0.353% and 0.256% at peak |
 | idle standard-cell power | at most 15% of peak | 13.3% (idle 30.0 mW, peak 225.7 mW, both levels, `make check-idle-power`) |
 | forward skip | at most 18 cycles | 17 cycles (bench `test=skip_latency`) |
 | engine rate | at least 7,200 postings per kcycle and unit of D | 7,922 (15,844 per kcycle at D = 2, bench `test=workload`) |
