@@ -330,17 +330,19 @@ Forward skip latency
    first posting at or after the target's bucket, in the high word that its
    sampled pointer names, gives its first posting on the slot in the cycle
    after edge t + 18 at the latest. Other skips walk word by word, four
-   cycles a word, and a SKIP drops the postings below its target at the
-   sustained rate.
+   cycles a word, to the word that holds set bit k (a DECODE, or a SKIP with
+   b = 0 and k = 0) or cleared bit c (a SKIP with b >= 1). A SKIP whose first
+   set bit after cleared bit c lies j words past that word takes
+   7 + ceil(5j / 4) cycles more, while the stream window passes those words.
+   A SKIP drops the postings below its target at the sustained rate.
 
 Sustained rate
    A lane streams D postings a cycle, across word edges, where every high
    word of the stream holds at least 2D postings, except while a SKIP drops
    postings below the target in its first bucket. The first posting may come
-   alone, and on such words the second comes within 9 cycles of it. From
-   there every beat but the last carries D postings, except that the beat
-   of the second posting or the one after it may carry fewer. Sparser words
-   pass at the rate of the stream window.
+   alone, and on such words, from the ninth cycle after its beat, every beat
+   but the last carries D postings, one beat a cycle. Sparser words pass at
+   the rate of the stream window.
 
 Order of events that meet
 -------------------------

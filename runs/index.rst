@@ -344,3 +344,12 @@ typical view only, so every slack that crosses a macro is an estimate.
      - lane 54 tracks at global route, top 0
      - 0 router; deck passes at both levels
      - lane 6,572.5 um2, top 8,414.8 um2 of cells, 695.9 mW at peak
+   * - Stream starts and walks
+     - a304d4d
+     - RTL probe bench at D = 2 and 4, 60,000 stream starts and 12,000 walks; no run of D postings a cycle starts later than 9 cycles after the first posting, and no first posting is off the walk formula
+     -
+     -
+     -
+     - not routed
+     - not routed
+     -

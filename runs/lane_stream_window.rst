@@ -81,8 +81,9 @@ beats and the same steady rate before and after the change. The second
 posting came 7 or 9 cycles after the first in every stream. With 4 to 6
 postings a word, 17 of 36 streams of the second part had one beat of a
 single posting, at the second posting or the beat after it, and with 8 and
-16 none had. The interface's "Sustained rate" states this. These are
-sampled streams, not a proof.
+16 none had. These are sampled streams, not a proof. The run record
+"Stream starts and walks" measures the start of a stream on many more, and
+"Sustained rate" in the interface states the bound found there.
 
 Lane layout
 -----------
